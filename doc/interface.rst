@@ -1,0 +1,409 @@
+Riverbed-CPC interface
+======================
+
+This document gives what is seen at the ports and registers of
+``riverbed_cpc``. Numeric formats, the report format and the loop
+arithmetic are those of the specification (sections Numeric formats and
+Report format). All ``clk`` ports are sampled and driven on the rising edge
+of ``clk``, and all AHB ports on the rising edge of ``hclk``.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Side
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - south
+     - core clock, 118 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - south
+     - core reset, active low
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - south
+     - AHB clock, 50 MHz
+   * - ``hresetn``
+     - in
+     - 1
+     - ``hclk``
+     - south
+     - AHB reset, active low, released synchronously to ``hclk``
+   * - ``sample<p>_valid``
+     - in
+     - 1
+     - ``clk``
+     - north
+     - sample strobe of partition p, p = 0 to 3
+   * - ``sample<p>_start``
+     - in
+     - 1
+     - ``clk``
+     - north
+     - first sample of a symbol
+   * - ``sample<p>_i``, ``sample<p>_q``
+     - in
+     - 16
+     - ``clk``
+     - north
+     - sample, signed
+   * - ``snap_in_valid``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - snapshot beat
+   * - ``snap_in_data``
+     - in
+     - 256
+     - ``clk``
+     - west
+     - snapshot data
+   * - ``snap_out_valid``
+     - out
+     - 1
+     - ``clk``
+     - east
+     - ``snap_in_valid`` three cycles later
+   * - ``snap_out_data``
+     - out
+     - 256
+     - ``clk``
+     - east
+     - data of the last beat, three cycles later
+   * - ``report_valid``
+     - out
+     - 1
+     - ``clk``
+     - south
+     - report word valid
+   * - ``report_data``
+     - out
+     - 64
+     - ``clk``
+     - south
+     - report word
+   * - ``report_ready``
+     - in
+     - 1
+     - ``clk``
+     - south
+     - receiver takes the word
+   * - ``ahb_sel``, ``ahb_write``, ``ahb_ready``
+     - in
+     - 1
+     - ``hclk``
+     - south
+     - AHB-Lite HSEL, HWRITE, HREADY
+   * - ``ahb_addr``
+     - in
+     - 16
+     - ``hclk``
+     - south
+     - HADDR
+   * - ``ahb_trans``
+     - in
+     - 2
+     - ``hclk``
+     - south
+     - HTRANS
+   * - ``ahb_size``
+     - in
+     - 3
+     - ``hclk``
+     - south
+     - HSIZE
+   * - ``ahb_wdata``
+     - in
+     - 32
+     - ``hclk``
+     - south
+     - HWDATA
+   * - ``ahb_readyout``
+     - out
+     - 1
+     - ``hclk``
+     - south
+     - HREADYOUT
+   * - ``ahb_resp``
+     - out
+     - 1
+     - ``hclk``
+     - south
+     - HRESP, 1 for ERROR
+   * - ``ahb_rdata``
+     - out
+     - 32
+     - ``hclk``
+     - south
+     - HRDATA
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1
+     -
+     - south
+     - held at 0 in operation
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 20
+     -
+     - south
+     - scan chains; ``scan_out`` is 0 in operation
+
+Samples
+-------
+
+Each sample port carries one symbol of 512 samples, antenna-major (sample n
+is local antenna n div 128, comb subcarrier n mod 128), with
+``sample<p>_start`` on sample 0. Samples need not be consecutive in time.
+Partition p holds global antennas 4p to 4p+3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - start with a free bank
+     - symbol accepted
+   * - start while a symbol is being filled
+     - the partial symbol is discarded and filling restarts
+   * - start with no free bank (one bank in use by a window, the other
+       pending)
+     - the sample and the rest of that symbol are refused, and each refused
+       sample adds 1 to ``SAMPLE_REFUSED_p``
+   * - valid sample with no symbol open (after 512 samples, or before any
+       start)
+     - ignored, not counted
+   * - any sample while the core is in reset
+     - lost, not counted
+
+A symbol is processed when all four ports have completed it and the four
+completions lie within 255 cycles of each other. If one port's completed
+symbol has waited 256 cycles without the other three, every waiting symbol
+is dropped and ``SYMBOL_DROPS`` increments. The next processed symbol then
+advances every track's prediction by one extra symbol for each drop (up to
+14), and its reports carry the skipped bit. A port whose second symbol
+completes while its first still waits keeps only the second.
+
+If all four symbols are complete while the previous symbol's window is still
+running, the start waits for the window to end. The largest offset allowed
+between the four sample ports is therefore 255 cycles, measured between the
+cycles in which each port's last sample is accepted.
+
+Reports
+-------
+
+Every processed symbol gives one 4-word report for each track that was
+enabled at its start, in track order. Words are sent in order, one per cycle
+at most, with ``report_valid`` high until taken (``report_ready`` high at the
+clock edge). ``report_data`` is stable while ``report_valid`` is high and not
+taken. Reports of one symbol never mix with another's: every word carries the
+values computed for the symbol counted in word 0.
+
+With ``report_ready`` held low, the queue keeps the first 64 reports of a
+backlog and drops the later ones whole, adding 1 to ``REPORT_DROPS`` for
+each. A dropped report never leaves part of itself on the port. The loops
+update and the common term is applied whether or not a report is kept.
+
+A core reset empties the queue; a word on the port is withdrawn
+(``report_valid`` low) from the cycle the reset reaches the queue.
+
+Snapshot bus
+------------
+
+``snap_out_valid`` equals ``snap_in_valid`` three ``clk`` cycles earlier.
+When ``snap_out_valid`` is high, ``snap_out_data`` equals ``snap_in_data``
+of that beat. When it is low, ``snap_out_data`` holds the last beat's data.
+A core reset clears the three valid stages, so ``snap_out_valid`` is low
+during reset and for three cycles after; beats offered during reset are lost.
+
+AHB slave
+---------
+
+The slave follows AHB-Lite. A transfer starts when ``ahb_sel``,
+``ahb_trans[1]`` and ``ahb_ready`` are high at an ``hclk`` edge (IDLE and
+BUSY are answered OKAY with no wait). ERROR uses the two-cycle response:
+``ahb_readyout`` low with ``ahb_resp`` high, then both high.
+
+Every access is a 32-bit word access. A transfer is answered ERROR, with no
+effect, when:
+
+* ``ahb_size`` is not 2 or ``ahb_addr[1:0]`` is not 0;
+* the address is not in the register map;
+* it writes a read-only register;
+* it is behind the crossing (every address but ``ID`` and ``STATUS``) while
+  the core is in reset or being released, as seen by the slave.
+
+Register map
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x52435043
+     - identification, answered at once
+   * - 0x0004
+     - ``STATUS``
+     - RO
+     - 0
+     - bit 0: core in reset or being released; bit 1: a request is in the
+       crossing; answered at once
+   * - 0x0010
+     - ``LOOP_KP``
+     - RW
+     - 0
+     - [15:0] kp
+   * - 0x0014
+     - ``LOOP_KI``
+     - RW
+     - 0
+     - [15:0] ki
+   * - 0x0018
+     - ``AID_GAIN``
+     - RW
+     - 0
+     - [11:0] aid_gain
+   * - 0x0020
+     - ``TRACK_ENABLE_LO``
+     - RW
+     - 0
+     - bit t enables track t, tracks 0 to 31
+   * - 0x0024
+     - ``TRACK_ENABLE_HI``
+     - RW
+     - 0
+     - bit t - 32 enables track t, tracks 32 to 63
+   * - 0x0030
+     - ``SYMBOL_COUNT``
+     - RO
+     - 0
+     - [17:0] symbols started since core reset
+   * - 0x0034
+     - ``SYMBOL_DROPS``
+     - RO
+     - 0
+     - [15:0] dropped symbols, saturating
+   * - 0x0038
+     - ``REPORT_DROPS``
+     - RO
+     - 0
+     - [15:0] dropped reports, saturating
+   * - 0x0040 + 4p
+     - ``SAMPLE_REFUSED_p``
+     - RO
+     - 0
+     - [15:0] refused samples of partition p, saturating
+   * - 0x1000 + 4(16s + g)
+     - ``CALIBRATION``
+     - RW table
+     - kept
+     - calibration word of subband s, global antenna g: [15:0] phase
+       offset in 2^-16 cycle, [31:16] stored only
+   * - 0x2000 + 8(16t + g)
+     - ``LOOP_STATE`` low half
+     - RW table
+     - kept
+     - bits 31:0 of the loop-state word of track t, global antenna g
+   * - 0x2004 + 8(16t + g)
+     - ``LOOP_STATE`` high half
+     - RW table
+     - kept
+     - bits 63:32 of that word
+
+Unused register bits read 0 and ignore writes. Registers reset with the
+core reset; the tables keep their contents through it. The tables have
+random contents after power-up.
+
+Crossing and ordering
+~~~~~~~~~~~~~~~~~~~~~
+
+Every address but ``ID`` and ``STATUS`` is behind a crossing into the
+``clk`` domain, which holds one request at a time, in order of arrival.
+
+* Writes are posted. A write completes (OKAY) as soon as the crossing takes
+  it. If the crossing still holds an earlier request, the write waits
+  (``ahb_readyout`` low) until the crossing is free.
+* Reads wait until the data returns from the ``clk`` domain.
+* Register writes take effect in the ``clk`` domain within about 10 ``clk``
+  cycles. A register read returns the value after all earlier writes.
+* Table accesses (``CALIBRATION`` and ``LOOP_STATE``) are carried out only
+  outside a processing window, which lasts from a start to the last report
+  word of that symbol written into the queue (about 560 cycles). An access
+  that arrives during a window waits for its end. A table read can therefore
+  hold the bus for up to 800 ``clk`` cycles; a table write is posted and
+  delays only the next crossing access.
+* Gains and track enables are copied to shadows at each start. A register
+  write applied in the ``clk`` domain before a start is used for that whole
+  symbol; one applied after it is used from the next start. The order
+  between a start and a register write that arrive within a few cycles of
+  each other is free, but a symbol never uses a mix of old and new values.
+* A table write made during a window is used from the next symbol on. A
+  table read returns the value after every update of the windows that ended
+  before it was carried out.
+* The engine and the host never meet on one table word in one cycle: the
+  engine owns the tables during a window and the host outside it.
+
+Loop-state words are 64 bits wide and pass through two holding registers in
+the slave. A write of the low half loads the write holding register and does
+nothing else. A write of the high half commits the whole word, high half from
+this write and low half from the write holding register. A read of the low
+half reads the whole word, returns the low half and loads the high half into
+the read holding register. A read of the high half returns the read holding
+register, without a crossing access. Software writes low then high, and
+reads low then high. Two halves read across a window start come from one
+word read, so they always belong to one symbol.
+
+Resets
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Outcome
+   * - ``rst_n`` low
+     - the core resets five cycles later (registers, counters, queue,
+       snapshot valids); the tables keep their contents; ``STATUS`` bit 0
+       reads 1 within four ``hclk`` cycles, and crossing accesses get ERROR
+       until it reads 0 again
+   * - ``rst_n`` high
+     - the core leaves reset five cycles later; ``STATUS`` bit 0 clears
+       within four ``hclk`` cycles after that
+   * - ``rst_n`` low during a crossing read
+     - the read is answered ERROR
+   * - ``rst_n`` low during a posted write
+     - the write may or may not reach a table; registers are reset anyway
+   * - ``hresetn`` low
+     - the slave resets at once and drives ``ahb_readyout`` high with OKAY;
+       a request already in the crossing is dropped by the ``clk`` side if it
+       has not started, or completed without effect on the bus if it has
+   * - ``hresetn`` high
+     - the slave accepts a transfer in the first ``hclk`` cycle; a crossing
+       access then waits until the ``clk`` side is idle
+   * - both
+     - in any order and overlap; each must meet its minimum length
+
+Minimum low times are 16 ``clk`` cycles for ``rst_n`` and 4 ``hclk``
+cycles for ``hresetn``, with both clocks running.

@@ -1,0 +1,823 @@
+Riverbed-CPC specification
+==========================
+
+Riverbed-CPC tracks the carrier phase of 64 UE tracks on 16 antennas from
+sounding subcarriers. For every enabled track and every processed symbol it
+reports each antenna's calibrated phase difference to antenna 0, together
+with the track's common reference term. The block runs on one core clock
+(``clk``, 118 MHz) and is configured over AHB-Lite on a 50 MHz fabric clock
+(``hclk``) that is asynchronous to it.
+
+The design has two levels. The top, ``riverbed_cpc``, holds four copies of
+one hardened partition, ``antenna_quad`` (instances ``u_quad0`` to
+``u_quad3``), and a south strip of shared logic. Partition p serves global
+antennas 4p to 4p+3. The top-level ports and registers are specified in the
+interface document, which is the reference for verification. This document
+gives the internals, the schedule, the numeric formats and the physical plan.
+
+Levels, clocks and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - ``func`` period
+     - ``shift`` period
+     - Logic
+   * - ``clk``
+     - ``clk``
+     - 8.47 ns
+     - 40 ns
+     - everything except the AHB slave, at both levels
+   * - ``hclk``
+     - ``hclk``
+     - 20 ns
+     - 40 ns
+     - AHB slave and its side of the crossing, top only
+
+The two clocks are asynchronous and there are no generated clocks. In
+``func`` the inputs ``test_mode`` and ``scan_en`` are held at 0. In
+``shift`` both are held at 1 and both clocks run from the tester at 25 MHz.
+
+Resets
+~~~~~~
+
+``rst_n`` belongs to ``clk``. It may be asserted and released at any time,
+and is synchronized on both edges by a two-stage synchronizer without an
+asynchronous clear. The synchronizer output then passes through a reset
+pipeline of three register stages to every reset net of the ``clk`` domain:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Top logic
+     - Partition p
+   * - 1
+     - ``rst_pipe_common`` (top, strip centre)
+     - ``rst_pipe_common``
+   * - 2
+     - ``rst_pipe_top``
+     - ``rst_pipe_quad[p]`` (top, below the partition)
+   * - 3
+     - ``rst_pipe_top_final``
+     - partition port register on ``rst_n``
+
+All five reset nets therefore assert and release in the same cycle, five
+``clk`` cycles after ``rst_n`` changes. Because assertion is synchronous as
+well, every register that feeds an SRAM input changes only just after a
+clock edge, and the SRAM input hold checks cover the reset path. The
+loop-state and calibration tables keep their contents through a core reset.
+The report queue is emptied.
+
+``hresetn`` belongs to ``hclk``. As on any AHB system it is asserted
+asynchronously and released synchronously to ``hclk`` by the fabric. The AHB
+slave is reset by ``hresetn`` directly, with no synchronizer, so the slave
+is out of reset in the first ``hclk`` cycle in which ``hresetn`` is high and
+accepts a transfer in that cycle. The port is timed against ``hclk`` with
+recovery and removal checks.
+
+In ``shift`` both resets bypass the synchronizers and pipelines and reach
+every register directly from their ports.
+
+Reset-state exchange
+~~~~~~~~~~~~~~~~~~~~
+
+Each domain sends its reset state to the other through a two-stage
+synchronizer. The ``clk`` side sends ``core_busy``, which is high from the
+cycle the synchronizer output falls until the last pipeline stage has
+released. The ``hclk`` side sends ``host_reset``, which is the complement of
+``hresetn``.
+
+While ``core_busy`` is seen high on the ``hclk`` side, the AHB slave answers
+ERROR on every address behind the crossing, aborts a transfer waiting on the
+crossing with ERROR, and drops its request. While ``host_reset`` is seen
+high on the ``clk`` side, the ``clk`` side starts no request and lowers its
+acknowledge. The crossing uses a four-phase request and acknowledge, and the
+``hclk`` side raises a new request only when it sees the acknowledge low, so
+the crossing restarts only when both sides are idle. Request payload
+registers have no reset, so a reset of the ``hclk`` side never changes a
+payload that the ``clk`` side may be capturing.
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Derivation
+   * - ``rst_n``
+     - 16 ``clk`` cycles, with ``clk`` and ``hclk`` running
+     - 2 synchronizer and 3 pipeline cycles to assert everywhere, then
+       ``core_busy`` must stay high for at least 3 ``hclk`` cycles (60 ns,
+       7.1 ``clk`` cycles) to be seen by the ``hclk`` synchronizer, and a
+       configuration access in flight in a partition (at most 6 cycles) must
+       be cleared. 5 + 8 rounded up to 16.
+   * - ``hresetn``
+     - 4 ``hclk`` cycles, with ``clk`` and ``hclk`` running
+     - ``host_reset`` needs 2 ``clk`` cycles through its synchronizer, and
+       the ``clk`` side needs one more to drop its acknowledge; 4 ``hclk``
+       cycles (80 ns) cover 9 ``clk`` cycles.
+
+Both resets may be asserted together, in any order and overlap.
+
+Symbol schedule
+---------------
+
+Samples and banks
+~~~~~~~~~~~~~~~~~
+
+Each partition receives the 512 samples of a symbol on its sample port,
+antenna-major: sample n is local antenna n div 128 and comb subcarrier
+n mod 128. ``sample_start`` marks sample 0. Track t owns comb subcarriers 2t
+and 2t+1 on every antenna, and subband s = t div 4 covers subcarriers 8s to
+8s+7.
+
+The spectrum buffer has two banks of 512 words. A bank is free, filling,
+full (pending) or busy (being read). A sample with ``sample_start`` opens a
+free bank and is written at address 0. The following samples are written at
+addresses 1 to 511, and the bank is full after sample 511. A new start while
+a bank is filling restarts that bank at address 0. A start while no bank is
+free is refused, together with every sample up to the next start, and each
+refused sample is counted. A sample without start that belongs to no symbol
+is ignored and not counted. Samples offered while the partition is in reset
+are lost and not counted.
+
+A partition keeps only its newest full bank. When a second bank becomes full
+while one is pending, the older one is freed. Each completed bank sends a
+one-cycle ``seq_full`` to the top.
+
+Start and drop
+~~~~~~~~~~~~~~
+
+The symbol sequencer keeps a pending flag and an age counter for each
+partition. A ``seq_full`` sets the flag and clears the age. The sequencer
+starts the four partitions in the same cycle when all four flags are set, no
+processing window is running and no table access is in flight. A start sends
+``seq_start`` and the gap count to every partition, clears the flags,
+increments the symbol count and resets the gap count to 1.
+
+When a pending flag reaches an age of 256 cycles while any flag is missing,
+every pending bank is dropped: ``seq_drop`` is sent to each partition with a
+pending flag, the flags are cleared, the dropped-symbol count increments and
+the gap count increments (saturating at 15). The four sample ports may
+therefore end a symbol up to 255 cycles apart. A symbol lost in one
+partition costs one symbol everywhere, and the partitions never work a
+symbol apart.
+
+The gap count g (1 to 15) is the number of symbol periods since the last
+start, counting each drop as one. The phase predictor advances every track
+by g symbols, so a dropped symbol does not leave the oscillators behind.
+After a core reset the first start has g = 1.
+
+Processing window
+~~~~~~~~~~~~~~~~~
+
+From a start the four datapaths run in lockstep on a fixed schedule,
+track-major, then antenna, then subcarrier. Cycle numbers below are
+``clk`` edges counted from the edge at which the partition's start register
+is set (edge 0), with ``DEROTATOR_STAGES`` = N = 12. For N = 10 or 11 the
+derotator finishes earlier and the alignment stage adds 12 - N cycles, and
+for N = 13 or 14 it adds 20 - N, so that the loop-state port keeps the same
+slots. D below is 0 for N up to 12 and 8 above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register or SRAM access
+   * - 8t + a + 1
+     - loop-state SRAM read of (t, a) at address 4t + a
+   * - 8t + a + 2
+     - prefetch register
+   * - 8t + a + 3
+     - predicted unwrapped phase of (t, a)
+   * - r + 4
+     - spectrum SRAM read r = 8t + 2a + j, address 128a + 2t + j
+   * - r + 5
+     - sample register and angle register
+   * - r + 6
+     - derotator pre-rotation
+   * - r + 7 to r + 6 + N
+     - derotator stages
+   * - 8t + 2a + N + 8
+     - correlation of (t, a)
+   * - 8t + a + 24 + D
+     - discriminator input (the four antennas aligned)
+   * - 8t + a + 25 + D
+     - discriminator pre-rotation
+   * - 8t + a + 37 + D
+     - discriminator output, phase error of (t, a) (recursion cycles -3 to 0)
+   * - 8t + 41 + D
+     - partition ``aid_out`` register (recursion cycle 1)
+   * - 8t + 42 + D
+     - top aiding input register (cycle 2)
+   * - 8t + 43 + D
+     - top common-term register (cycle 3)
+   * - 8t + 44 + D
+     - partition ``aid_in`` register (cycle 4)
+   * - 8t + a + 45 + D
+     - loop-state SRAM write of (t, a) and ``phase_`` output register
+       (cycles 5 to 8)
+   * - 8t + a + 46 + D
+     - top phase input register
+
+Loop-state reads fall on edges 1 to 4 modulo 8 and writes on edges 5 to 0
+modulo 8, so the single port carries 4 reads and 4 writes per 8-cycle track
+slot. The last loop-state write is at edge 552 + D. The partition window
+lasts from edge 1 to that write. Each prefetched word is carried in
+registers for 43 cycles, about 22 words at a time.
+
+Cycle table of a symbol
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - last sample accepted to start register (port, bank write, full flag,
+       sequencer, start)
+     - 6
+   * - start to first spectrum read
+     - 4
+   * - 512 spectrum reads
+     - 512
+   * - sample register, pre-rotation, 12 derotator stages, correlation
+     - 17
+   * - alignment and discriminator
+     - 16
+   * - aiding round trip and four loop-state writes
+     - 9
+   * - combiner, report queue and report port
+     - 14
+   * - total, against 800
+     - about 578
+
+The figure ``symbol_cycles`` is measured at the ports, from the cycle in
+which the last sample of a symbol is accepted on the last of the four sample
+ports to the cycle in which that symbol's last report word is taken with
+``report_ready`` held high.
+
+Numeric formats
+---------------
+
+Phase is in cycles (one cycle is 2 pi). All products and shifts are on two's
+complement values, and ``>>>`` is an arithmetic shift that rounds toward
+minus infinity. ``sat_w(x)`` clamps x to the range of a w-bit signed value.
+
+Loop-state word
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Format
+   * - 63:40
+     - ``phase``
+     - unsigned, 2^-24 cycle, the fraction of the unwrapped phase
+   * - 39:20
+     - ``freq``
+     - signed, 2^-20 cycle per symbol
+   * - 19:8
+     - ``ramp``
+     - signed, 2^-12 cycle per comb subcarrier
+   * - 7:0
+     - ``cycles``
+     - integer cycles of the unwrapped phase, modulo 256
+
+The unwrapped phase is U = {``cycles``, ``phase``}, a 32-bit value in units
+of 2^-24 cycle. The cycle-slip unwrapper is the carry into ``cycles``, so
+that the reported phase moves continuously across whole cycles.
+
+Phase predictor
+~~~~~~~~~~~~~~~
+
+For gap g, the predicted unwrapped phase of (t, a) for this symbol is
+U_pred = U + (g - 1) * (freq << 4), modulo 2^32. The derotation angle of
+subcarrier 2t + j is theta_j = U_pred[23:0] + j * (ramp << 12), modulo
+2^24.
+
+Derotator
+~~~~~~~~~
+
+The derotator is a rotation CORDIC that turns the sample by -theta_j. Its
+angle is phi = (-theta_j[23:8]) modulo 2^16, in 2^-16 cycle.
+
+Pre-rotation takes q = (phi + 0x2000)[15:14] and z = phi - q * 0x4000 as a
+16-bit signed value in [-0x2000, 0x1FFF]. With I and Q sign-extended to
+18 bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - q
+     - x
+     - y
+   * - 0
+     - I
+     - Q
+   * - 1
+     - -Q
+     - I
+   * - 2
+     - -I
+     - -Q
+   * - 3
+     - Q
+     - -I
+
+Stage i, for i = 0 to N - 1, with 18-bit x and y and 16-bit z:
+
+* if z >= 0: x' = x - (y >>> i), y' = y + (x >>> i), z' = z - atan_i
+* otherwise: x' = x + (y >>> i), y' = y - (x >>> i), z' = z + atan_i
+
+with atan_i = round(2^16 * atan(2^-i) / (2 pi)):
+
+.. list-table::
+   :header-rows: 1
+
+   * - i
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+     - 13
+   * - atan_i
+     - 8192
+     - 4836
+     - 2555
+     - 1297
+     - 651
+     - 326
+     - 163
+     - 81
+     - 41
+     - 20
+     - 10
+     - 5
+     - 3
+     - 1
+
+The CORDIC gain (1.6468 for 12 stages) is not removed, since only angles are
+used downstream. The output magnitude stays below 2^17.
+
+Correlator
+~~~~~~~~~~
+
+The correlation of (t, a) is the sum of the two derotated samples, X = x_0 +
+x_1 and Y = y_0 + y_1, as 19-bit signed values.
+
+Discriminator
+~~~~~~~~~~~~~
+
+The discriminator is a vectoring CORDIC of 12 stages with 21-bit x and y and
+a 16-bit z that wraps. Pre-rotation: if X < 0, x = -X, y = -Y and z = 0x8000,
+otherwise x = X, y = Y and z = 0. Stage i, for i = 0 to 11:
+
+* if y >= 0: x' = x + (y >>> i), y' = y - (x >>> i), z' = z + atan_i
+* otherwise: x' = x - (y >>> i), y' = y + (x >>> i), z' = z - atan_i
+
+The phase error e of (t, a) is the final z as a 16-bit signed value, in
+2^-16 cycle, in [-0.5, 0.5) cycle. The slip flag of (t, a) is set when
+|e| >= 1/4 cycle, that is when e[15] differs from e[14].
+
+Loop filter
+~~~~~~~~~~~
+
+The gains ``kp`` and ``ki`` (16-bit unsigned) and ``aid_gain`` (12-bit
+unsigned) are shadowed at each start. For each (t, a):
+
+* corr_p = (e * kp) >>> 8, sign-extended to 32 bits
+* corr_i = (e * ki) >>> 12, a 20-bit signed value
+* F = freq + corr_i, 21-bit signed
+* P = U_pred + corr_p, modulo 2^32
+
+The partition sends aid_sum = e_0 + e_1 + e_2 + e_3 (18-bit signed) for each
+track. The top forms S as the sum of the four partitions' aid_sum values
+(20-bit signed) and the common term C = sat_20((S * aid_gain) >>> 10). The
+final stage of (t, a), driven from the ``aid_in`` register and the carried
+state without another register, computes:
+
+* freq' = sat_20(F + C)
+* U' = P + (freq' << 4), modulo 2^32
+
+and writes {U'[23:0], freq', ramp, U'[31:24]} to address 4t + a. The
+partition sends phi_a = U'[23:8] and the slip flag to the combiner in the
+same cycle.
+
+A track that is disabled in the start's enable shadow gets no ``aid_in``
+valid, so its four words are not written and it sends no phases. Its state
+stays as it was until the host changes it.
+
+Cross-aiding unit
+~~~~~~~~~~~~~~~~~
+
+The top aiding input registers take the four partitions' aid_sum values at
+recursion cycle 2. The common-term register takes C at cycle 3 and is sent
+to all four partitions with valid set when track t is enabled. Only the
+antennas of one track enter its common term.
+
+Combiner
+~~~~~~~~
+
+For global antenna g = 4p + a and subband s = t div 4, the calibrated phase
+is psi_g = (phi_g + cal[16s + g][15:0]) modulo 2^16. Bits 31:16 of a
+calibration word are stored and read back, and not used. The difference of
+antenna g to the reference antenna 0 is d_g = (psi_g - psi_0)[15:4], for g =
+1 to 15.
+
+The calibration SRAM has one port. The combiner keeps the 16 calibration
+words of two subbands in a double-buffered register set. Subband 0 is
+loaded in the 16 cycles after each start, and subband s + 1 during the 32
+cycles of subband s.
+
+Report format
+~~~~~~~~~~~~~
+
+A report is 4 words of 64 bits, sent in order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Field
+   * - 0
+     - 63:62
+     - word index, 0
+   * - 0
+     - 61:56
+     - track t
+   * - 0
+     - 55
+     - slip, set when any antenna's slip flag is set
+   * - 0
+     - 54
+     - skipped, set when g > 1
+   * - 0
+     - 53:36
+     - symbol count, starts since core reset before this one, modulo 2^18
+   * - 0
+     - 35:16
+     - common term C
+   * - 0
+     - 15:0
+     - psi_0
+   * - w = 1, 2, 3
+     - 63:62
+     - word index, w
+   * - w
+     - 61:60
+     - 0
+   * - w
+     - 59:48, 47:36, 35:24, 23:12, 11:0
+     - d_(5w-4), d_(5w-3), d_(5w-2), d_(5w-1), d_(5w)
+
+Report queue
+~~~~~~~~~~~~
+
+Reports are written, in track order, into a 256-word FIFO in the 256x64
+SRAM, followed by an output stage of two registers that drives the report
+port. A report is written whole when the SRAM holds at most 252 words at its
+first word, and is otherwise dropped and counted. With ``report_ready`` held
+low, the first 64 reports of a backlog are therefore kept and the rest are
+dropped. The SRAM takes at most one access a cycle, and writes take
+precedence over reads, so the queue does not grow while ``report_ready`` is
+high. The loop never waits for the report port.
+
+Partition units
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+   * - spectrum buffer
+     - ``spectrum_buffer``
+     - bank states, sample writes, full flags, datapath reads
+   * - track sequencer
+     - ``track_sequencer``
+     - window counter, loop-state read and write slots, clock enable
+   * - phase predictor
+     - ``phase_predictor``
+     - U_pred and the two angles of each (t, a)
+   * - derotator
+     - ``cordic_rotate``
+     - N-stage rotation CORDIC, one sample a cycle
+   * - correlator
+     - ``correlator``
+     - sum of the two samples of each (t, a)
+   * - alignment
+     - ``track_align``
+     - delays antennas 0 to 2 so that a track enters the discriminator in
+       four consecutive cycles
+   * - discriminator
+     - ``cordic_vector``
+     - 12-stage vectoring CORDIC, phase error and slip flag
+   * - loop filter
+     - ``loop_filter``
+     - gains, carried state, aiding sum, final stage
+   * - configuration port
+     - ``quad_config``
+     - loop-state access outside the window, gain port registers
+
+Partition ports
+~~~~~~~~~~~~~~~
+
+Every partition port is registered inside the partition next to its pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Edge
+     - Use
+   * - ``clk``
+     - in
+     - 1
+     - south
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - south
+     - synchronous reset from the top's pipeline
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1
+     - south
+     - test controls
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4
+     - south
+     - scan chains
+   * - ``sample_valid``, ``sample_start``
+     - in
+     - 1
+     - north
+     - sample strobe and symbol start
+   * - ``sample_i``, ``sample_q``
+     - in
+     - 16
+     - north
+     - sample
+   * - ``seq_full``
+     - out
+     - 1
+     - south
+     - a bank has become full
+   * - ``seq_refused``
+     - out
+     - 1
+     - south
+     - a sample was refused for lack of a free bank
+   * - ``seq_start``, ``seq_drop``
+     - in
+     - 1
+     - south
+     - start the window, free the pending bank
+   * - ``seq_gap``
+     - in
+     - 4
+     - south
+     - gap count g, valid with ``seq_start``
+   * - ``aid_out_valid``
+     - out
+     - 1
+     - south
+     - aid sum valid
+   * - ``aid_out_sum``
+     - out
+     - 18
+     - south
+     - sum of the track's four phase errors
+   * - ``aid_in_valid``
+     - in
+     - 1
+     - south
+     - common term valid and track enabled
+   * - ``aid_in_term``
+     - in
+     - 20
+     - south
+     - common term C
+   * - ``phase_valid``, ``phase_slip``
+     - out
+     - 1
+     - south
+     - updated phase valid, slip flag
+   * - ``phase_value``
+     - out
+     - 16
+     - south
+     - phi of the antenna written in this cycle
+   * - ``cfg_kp``, ``cfg_ki``
+     - in
+     - 16
+     - south
+     - loop gains, from the top's start shadow
+   * - ``cfg_req``, ``cfg_write``
+     - in
+     - 1
+     - south
+     - loop-state access request (one cycle), write
+   * - ``cfg_addr``
+     - in
+     - 8
+     - south
+     - loop-state address 4t + a
+   * - ``cfg_wdata``
+     - in
+     - 64
+     - south
+     - write data
+   * - ``cfg_ack``
+     - out
+     - 1
+     - south
+     - access done (one cycle)
+   * - ``cfg_rdata``
+     - out
+     - 64
+     - south
+     - read data, valid with ``cfg_ack``
+
+Top units
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+   * - symbol sequencer
+     - ``symbol_sequencer``
+     - pending flags and ages, start, drop, gap and symbol counts, window
+   * - cross-aiding unit
+     - ``cross_aiding``
+     - aiding input registers, common term, enable shadow
+   * - combiner
+     - ``combiner``
+     - phase inputs, calibration sets, differences, report words
+   * - report queue
+     - ``report_queue``
+     - SRAM FIFO, output stage, drop count
+   * - configuration engine
+     - ``config_engine``
+     - registers, shadows, table accesses outside the window (``clk``)
+   * - AHB slave
+     - ``ahb_slave``
+     - AHB-Lite protocol, ID and status, holding registers (``hclk``)
+   * - crossing
+     - ``ahb_crossing``
+     - four-phase request and acknowledge, reset-state exchange
+   * - snapshot pipeline
+     - ``snapshot_pipe``
+     - three stages of ``snap_in_*`` to ``snap_out_*``
+   * - reset pipeline
+     - ``reset_pipe``
+     - ``rst_n`` synchronizer and the equal-stage pipeline
+
+Wrappers
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Contains
+   * - ``sram_512x32``, ``sram_256x64``, ``sram_256x32``
+     - the kit macro, byte masks tied to ones, BIST inputs inactive,
+       ``A_DLY`` tied to 1
+   * - ``clock_gate``
+     - ``sg13g2_slgcp_1``, test enable from ``test_mode``
+   * - ``sync_bit``
+     - two-stage synchronizer
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Count
+     - Level
+     - Address
+   * - spectrum banks 0 and 1
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - 2 per partition, 8
+     - partition
+     - 128a + k, word {I, Q}
+   * - loop state
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 1 per partition, 4
+     - partition
+     - 4t + a
+   * - calibration
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - 1
+     - top
+     - 16s + g
+   * - report queue
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 1
+     - top
+     - FIFO pointer
+
+At the slow corner the 512x32 gives read data 6.4 ns after its clock and the
+256-word macros 5.2 ns, so read data is captured by a register beside the
+macro with no logic in between.
+
+Port schedules
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - In the window
+     - Outside the window
+   * - spectrum, busy bank
+     - one read a cycle, edges 4 to 515
+     - none
+   * - spectrum, filling bank
+     - one write per accepted sample
+     - one write per accepted sample
+   * - loop state
+     - reads on edges 1 to 4 and writes on edges 5 to 0 modulo 8
+     - configuration reads and writes
+   * - calibration
+     - 16 reads per subband
+     - configuration reads and writes
+   * - report queue
+     - writes, reads in the other cycles
+     - reads
+
+Configuration
+~~~~~~~~~~~~~
+
+Configuration never touches the datapath inside a processing window. Gains
+and track enables are shadowed and loaded at each start. Loop-state and
+calibration accesses wait in the configuration engine until the top's window
+ends (at most 800 cycles), so a write made during a window is used from the
+next symbol on. The top's window lasts from the start to the last report
+word written into the queue. The loop never stalls for configuration.
+
+Clock gating
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Enable
+     - Ungated neighbours
+   * - partition datapath (predictor, derotator, correlator, alignment,
+       discriminator, loop filter)
+     - partition window
+     - spectrum writes, SRAM access registers, configuration port, port
+       registers
+   * - top combiner and aiding
+     - top window
+     - sequencer, configuration engine, report queue
+   * - snapshot stage k data
+     - stage k - 1 valid
+     - snapshot valid registers
+
+Every gate is a ``clock_gate`` with its test enable on ``test_mode``.
+
+Scan
+----
+
+Every register is a scan register. Chains are per level and per clock
+domain and never join across them. A partition has four ``clk`` chains on
+``scan_in[3:0]`` and ``scan_out[3:0]``. The top has 20 chains:
+``scan_in[4p+k]`` and ``scan_out[4p+k]`` are partition p's chain k, bits 16
+to 18 are the top's ``clk`` chains and bit 19 its ``hclk`` chain. No chain
+ends on a synchronizer's first stage. In the RTL the scan outputs are tied
+low, and the chains are stitched by location after the first global
+placement.
