@@ -1,0 +1,222 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began,
+by reviewers who had no part in it and worked concrete cases through it. A
+second review of the plan gave cases C1 to C4. Each finding that held is
+listed with its failing case, its severity, the fix now in the
+specification, and the test or run that covers it. A fix that changed the
+architecture was reviewed again in the same way, and the result is in the
+last table.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A loop-state write placed in a free cycle inside the window is
+       overwritten by the loop's own write-back of the same word, and a gain
+       changed mid-window mixes two values in one symbol.
+     - serious
+     - Gains and enables are shadowed at each start. Table accesses run only
+       outside the top window and are used from the next symbol.
+     - bench run ``table_writes``
+   * - R2
+     - Partitions released from reset a cycle apart, or one lost start
+       strobe, leave one partition a symbol behind the others for good.
+     - serious
+     - One synchronizer feeds every reset net through equal pipeline stages.
+       A partition keeps only its newest full bank. The sequencer starts
+       only when all four banks are full within 255 cycles, and otherwise
+       drops every pending bank.
+     - bench run ``drops``
+   * - R3
+     - A reset of one clock domain during a crossing transfer leaves the
+       handshake hanging, replays the last transfer, or corrupts its payload.
+     - serious
+     - Reset states are exchanged between the domains. Crossing accesses get
+       ERROR during a core reset, the ``clk`` side drops requests during a
+       host reset, payload registers have no reset, and the four-phase
+       handshake restarts only with both sides idle. Minimum reset lengths
+       cover the round trip.
+     - bench run ``resets``
+   * - R4
+     - Antennas leaving the discriminator two cycles apart, or an extra
+       register in the aiding path, put antenna 0's update beyond the
+       9-cycle recursion bound.
+     - serious
+     - A track's four correlations enter the discriminator in consecutive
+       cycles, the partition sends the sum of its four errors, and the final
+       stage writes from the ``aid_in`` register directly. Every antenna
+       takes 8 cycles.
+     - assertion in ``loop_filter`` on every (track, antenna); model check
+       of the symbol of each common term in every bench run
+   * - R5
+     - A 60 um snapshot corridor is 90% full for 4.3 mm, and columns at 1/6,
+       1/2 and 5/6 of the width sit over the partitions' port channels.
+     - serious
+     - A 100 um corridor, bus pins spread over the whole west and east
+       edges, columns at about 0.45, 1.5 and 2.9 mm, and a placement
+       blockage outside the columns.
+     - top global route; floorplan check script
+   * - R6
+     - TopMetal2 runs parallel to the rails, so a top grid of TopMetal2 alone
+       reaches no cell in the strip.
+     - serious
+     - The strip has its own TopMetal1 straps down to its rails.
+     - top placement with every supply connected; sign-off grid check
+   * - R7
+     - With more than 4 words per report the single-port queue grows in
+       every track slot and drops reports with ``report_ready`` high.
+     - medium
+     - A report is 4 words. The figure is measured at the report port.
+     - bench run ``workload``
+   * - R8
+     - A 64-bit word behind a 32-bit bus: a half write rewrites the other
+       half, and two half reads across a window start return halves of two
+       symbols.
+     - medium
+     - Two holding registers. A high-half write commits the word, a low-half
+       read captures it. Sub-word accesses get ERROR.
+     - bench run ``table_writes``
+   * - R9
+     - The combiner takes two phases a cycle while partitions send four, and
+       falls behind every track.
+     - medium
+     - The combiner takes four phases a cycle into a 16-entry track
+       register.
+     - bench run ``workload``
+   * - R10
+     - Subband 0's calibration is loaded during the previous symbol, so the
+       first symbol after reset uses reset values and a write reaches
+       subband 0 a symbol late.
+     - medium
+     - Subband 0 is loaded after each start into a double-buffered set.
+     - bench run ``table_writes``
+   * - R11
+     - The carried loop state (about 24 words) was not counted.
+     - medium
+     - Only the fields that the final stage needs are carried, and the cost
+       is counted at trial synthesis.
+     - trial synthesis record
+   * - R12
+     - At the first outline about 23 um2 remain per cell before scan, tree,
+       hold and repair cells.
+     - minor
+     - The outline is sized from the scan-inserted trial synthesis plus
+       about 8% for layout cells.
+     - utilization of the placed partition
+   * - R13
+     - A snapshot valid register gated by its own valid holds 1 after one
+       beat, and the later stages replay it.
+     - minor
+     - Valid registers run on the ungated clock. Data registers are enabled
+       by the previous stage's valid.
+     - bench run ``snapshot``
+   * - R14
+     - A counter of samples refused during reset is itself held in reset.
+     - minor
+     - Samples offered during reset are lost without a count.
+     - bench run ``resets``
+   * - R15
+     - The cycle table left out the start handshake and the combiner.
+     - minor
+     - Both added, about 578 cycles against 800.
+     - ``FIGURE symbol_cycles``
+   * - R16
+     - Gating the whole datapath outside the window also stops table access
+       between windows.
+     - minor
+     - Configuration and SRAM access paths run on the ungated clock.
+     - bench run ``table_writes``
+   * - C1
+     - A dropped symbol leaves every oscillator one symbol behind, so a
+       locked track at 0.1 cycle per symbol shows 36 degrees of error on all
+       16 antennas, and the common term spreads it.
+     - serious
+     - Each start carries the gap count, and the predictor advances every
+       track by that many symbols.
+     - bench run ``drops``
+   * - C2
+     - With a synchronizer on ``hresetn``, the first transfer after its
+       release is ignored by a slave still in reset and answered OKAY.
+     - serious
+     - ``hresetn`` is released synchronously by the fabric, as AHB does, and
+       resets the slave directly with recovery and removal checks.
+     - bench run ``resets``; recovery and removal in sign-off timing
+   * - C3
+     - Loading a track takes 32 AHB writes, so a start often falls inside
+       the load and the common term mixes the old and new UE's states.
+     - serious
+     - A track enable per track, shadowed at each start. A disabled track
+       is not written, gives no report and adds nothing.
+     - bench run ``enables``
+   * - C4
+     - An asynchronous core reset that clears SRAM address and enable
+       registers inside the macro's hold window can disturb another word.
+     - serious
+     - The core reset is synchronized on assertion as well as release, so
+       SRAM inputs change only just after a clock edge and their hold checks
+       cover the reset. The tables keep their contents through a core reset.
+     - sign-off hold on SRAM inputs; bench run ``resets``
+
+Finding not taken
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Reason
+   * - A flat clock insertion of 4 ns leaves the report and snapshot outputs
+       0.4 to 0.6 ns short of their budgets.
+     - Port budgets count from the mean clock arrival at the registers, so
+       insertion cancels. What remains is each port register's offset from
+       that mean, which the clock plan keeps small and sign-off's clock
+       check bounds.
+
+Changes to the architecture
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Change
+     - Case worked through it
+     - Result
+   * - ``rst_n`` synchronized on assertion (C4)
+     - ``rst_n`` falls 0.3 ns after an edge: nothing changes until the
+       synchronizer passes it two edges later, and the five reset nets
+       assert together three edges after that. The release is unchanged.
+       The minimum length grows by the two assertion cycles, and the clock
+       must run during reset.
+     - held; minimum length 16 cycles
+   * - ``hresetn`` without synchronizer (C2)
+     - ``hresetn`` rises just after edge 0 and a NONSEQ is on the bus at
+       edge 1: the slave is out of reset at edge 1 and records it. An
+       asynchronous assertion clears the slave at once, which AHB allows.
+       The crossing payload has no reset, so an assertion during the
+       ``clk`` side's capture cannot change it.
+     - held
+   * - gap count on each start (C1)
+     - Quad 1 loses symbol n: the other three age out and are dropped, the
+       gap count becomes 2, and symbol n+1 is derotated with phase + 2 freq.
+       Fifteen or more drops in a row saturate the count, and the host is
+       expected to reload tracks after such an outage.
+     - held
+   * - track enables (C3)
+     - Track 5 disabled, loaded over two windows, then enabled: the start
+       after the enable write uses the new state on all 16 antennas. An
+       enable write racing a start is used by that start or the next, never
+       by half of it.
+     - held
