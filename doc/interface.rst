@@ -181,8 +181,8 @@ Partition p holds global antennas 4p to 4p+3.
      - symbol accepted
    * - start while a symbol is being filled
      - the partial symbol is discarded and filling restarts
-   * - start with no free bank (one bank in use by a window, the other
-       pending)
+   * - start with no free bank (one bank still being read by a window, the
+       other pending)
      - the sample and the rest of that symbol are refused, and each refused
        sample adds 1 to ``SAMPLE_REFUSED_p``
    * - valid sample with no symbol open (after 512 samples, or before any

@@ -149,7 +149,9 @@ are lost and not counted.
 
 A partition keeps only its newest full bank. When a second bank becomes full
 while one is pending, the older one is freed. Each completed bank sends a
-one-cycle ``seq_full`` to the top.
+one-cycle ``seq_full`` to the top. A bank is busy from the start until its
+last datapath read (edge 515 of the window) and is free after that, so the
+next symbol can begin to fill it while the window finishes.
 
 Start and drop
 ~~~~~~~~~~~~~~
@@ -168,6 +170,12 @@ the gap count increments (saturating at 15). The four sample ports may
 therefore end a symbol up to 255 cycles apart. A symbol lost in one
 partition costs one symbol everywhere, and the partitions never work a
 symbol apart.
+
+A start or a drop acts on the partition's newest full bank. The top's flag
+and the partition's pending bank always name the same bank, because a newer
+bank needs 512 cycles to fill: a pending flag lives at most 256 cycles while
+another is missing, and at most one window (about 560 cycles, of which the
+busy bank is held for 515) while all four wait for a start.
 
 The gap count g (1 to 15) is the number of symbol periods since the last
 start, counting each drop as one. The phase predictor advances every track
