@@ -1,0 +1,69 @@
+# tester clocks
+create_clock -name clk -period 40.0 [get_ports clk]
+create_clock -name hclk -period 40.0 [get_ports hclk]
+set_clock_uncertainty -setup 0.25 [get_clocks {clk hclk}]
+set_clock_uncertainty -hold 0.05 [get_clocks {clk hclk}]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# test controls
+# shift holds both test controls high, which selects the scan data, opens every clock gate and
+# takes both resets straight from their ports
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set fabric [at_mean_arrival hclk]
+
+# tester ports on the core clock; scan bit 19 is the hclk chain
+set core_inputs [get_ports {rst_n sample* snap_in_* report_ready}]
+set core_outputs [get_ports {snap_out_* report_valid report_data*}]
+for {set bit 0} {$bit < 19} {incr bit} {
+    lappend core_inputs [get_ports "scan_in\[$bit\]"]
+    lappend core_outputs [get_ports "scan_out\[$bit\]"]
+}
+set_input_delay {*}$core -max 10.0 $core_inputs
+set_input_delay {*}$core -min 0.0 $core_inputs
+set_output_delay {*}$core -max 10.0 $core_outputs
+set_output_delay {*}$core -min 0.0 $core_outputs
+
+# tester ports on the fabric clock
+set fabric_inputs [get_ports {hresetn ahb_sel ahb_write ahb_ready ahb_addr* ahb_trans* ahb_size* ahb_wdata* scan_in[19]}]
+set_input_delay {*}$fabric -max 10.0 $fabric_inputs
+set_input_delay {*}$fabric -min 0.0 $fabric_inputs
+set_output_delay {*}$fabric -max 10.0 [get_ports {ahb_readyout ahb_resp ahb_rdata* scan_out[19]}]
+set_output_delay {*}$fabric -min 0.0 [get_ports {ahb_readyout ahb_resp ahb_rdata* scan_out[19]}]
+
+# fabric to core crossing
+# request and host reset state enter two-stage synchronizers, and the payload registers hold
+# still from one hclk edge before the request until the acknowledge, so each path is bounded
+# to less than a clk period and its hold check is dropped
+set request_sync [get_cells u_ahb_crossing.u_request_sync.first*]
+set request_payload [get_cells {u_ahb_crossing.core_write* u_ahb_crossing.core_address* u_ahb_crossing.core_data*}]
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks hclk] -to $request_sync
+set_false_path -hold -from [get_clocks hclk] -to $request_sync
+set_max_delay 8.0 -ignore_clock_latency -from $request_payload -to [get_clocks clk]
+set_false_path -hold -from $request_payload -to [get_clocks clk]
+
+# host reset state
+# the inverted hresetn enters a two-stage synchronizer of the core clock; its bound counts from
+# the hclk edge and so holds the 10 ns tester budget plus 3 ns for the wire across the strip
+set host_reset_sync [get_cells u_ahb_crossing.u_host_reset_sync.first*]
+set_max_delay 13.0 -ignore_clock_latency -from [get_ports hresetn] -to $host_reset_sync
+set_false_path -hold -from [get_ports hresetn] -to $host_reset_sync
+# core to fabric crossing
+# acknowledge and core reset state enter two-stage synchronizers, and the read data register
+# holds still while the acknowledge crosses, so each path is bounded and its hold check is dropped
+set fabric_syncs [get_cells {u_ahb_crossing.u_acknowledge_sync.first* u_ahb_crossing.u_core_busy_sync.first*}]
+set read_payload [get_cells u_config_engine.read_data*]
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk] -to $fabric_syncs
+set_false_path -hold -from [get_clocks clk] -to $fabric_syncs
+set_max_delay 8.0 -ignore_clock_latency -from $read_payload -to [get_clocks hclk]
+set_false_path -hold -from $read_payload -to [get_clocks hclk]

@@ -1,0 +1,84 @@
+include = "signoff/antenna_quad.limits.toml"
+design = "designs/antenna_quad.json"
+
+[files]
+synth = "build/synth/antenna_quad/antenna_quad.v"
+def = "build/layout/antenna_quad/final.def"
+gds = "build/layout/antenna_quad/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/antenna_quad.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/antenna_quad.shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# drivers and loads of every port
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# sample port on the north edge, fed from the die's pins through the top margin
+[[timing.port]]
+name = "sample_*"
+modes = ["func"]
+input_ns = [0.0, 3.7]
+
+# top registers across the strip, on the south edge
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "seq_*"
+modes = ["func"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "aid_*"
+modes = ["func"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "phase_*"
+modes = ["func"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# tester ports in shift
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 12.0]
+output_ns = [0.0, 12.0]

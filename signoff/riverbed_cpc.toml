@@ -1,0 +1,83 @@
+include = "signoff/riverbed_cpc.limits.toml"
+design = "designs/riverbed_cpc.json"
+
+[files]
+synth = "build/synth/riverbed_cpc/riverbed_cpc.v"
+def = "build/layout/riverbed_cpc/final.def"
+gds = "build/layout/riverbed_cpc/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/riverbed_cpc.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/riverbed_cpc.shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "antenna_quad"
+lef = "build/layout/antenna_quad/antenna_quad.lef"
+gds = "build/layout/antenna_quad/final.gds"
+lib = { slow = "build/layout/antenna_quad/antenna_quad_slow.lib", typical = "build/layout/antenna_quad/antenna_quad_typ.lib", fast = "build/layout/antenna_quad/antenna_quad_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the core reset is asynchronous at its pin and enters a two-stage synchronizer without a clear"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["hresetn"]
+reason = "the host reset state reaches the core clock through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_crossing.request*", "u_ahb_crossing.acknowledge*", "u_reset_pipe.core_busy*"]
+reason = "four-phase request and acknowledge, and the core reset state, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_crossing.core_write*", "u_ahb_crossing.core_address*", "u_ahb_crossing.core_data*", "u_config_engine.read_data*"]
+reason = "request and read data payloads hold still while the synchronized request or acknowledge enables their capture"
+
+# drivers and loads of every port
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# released synchronously by the fabric, so timed like the other AHB inputs
+[[timing.port]]
+name = "hresetn"
+modes = ["func"]
+input_ns = [0.0, 9.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 4.2]
+output_ns = [0.0, 4.2]
+
+# tester ports in shift
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
