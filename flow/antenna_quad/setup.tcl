@@ -1,0 +1,11 @@
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/../common/kit.tcl
+source $flow_dir/../common/stage.tcl
+source $flow_dir/../common/scan.tcl
+source $flow_dir/settings.tcl
+
+set results $::env(LAYOUT_RESULTS)
+file mkdir $results
+read_kit_lefs {}
+set corner [expr {[info exists ::env(LAYOUT_CORNER)] ? $::env(LAYOUT_CORNER) : "slow"}]
+read_kit_libs $corner {}
