@@ -1,0 +1,80 @@
+SHELL := bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := ci
+
+BUILD ?= build
+PDK_ROOT ?= /opt/pdk
+LEVELS := antenna_quad riverbed_cpc
+RTL_FILES := $(sort $(wildcard rtl/*.sv))
+
+.PHONY: FORCE synth synth-counts equivalence equivalence-placed early signoff-ci signoff views ci
+
+# a stamp that is rewritten only when the hash of its files and words changes, so that a stage
+# reruns on a change of content and never on a touched file alone
+define refresh-stamp
+@mkdir -p $(@D)
+@{ sha256sum $1; echo '$2'; } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# testbench, simulator runs and layout
+-include tb/bench.mk
+include $(filter-out tools/flow.mk,$(sort $(wildcard tools/*.mk)))
+
+QUAD_PLACED_DEF ?= $(BUILD)/layout/antenna_quad/placed.def
+QUAD_PLACED_NETLIST ?= $(BUILD)/layout/antenna_quad/placed.v
+
+# synthesis and equivalence
+include tools/flow.mk
+
+synth: $(foreach level,$(LEVELS),$(BUILD)/synth/$(level)/$(level).v)
+
+synth-counts: $(foreach level,$(LEVELS),$(BUILD)/synth/$(level)/hierarchy/$(level).v)
+
+equivalence: $(EQUIVALENCE_SYNTH)
+
+equivalence-placed: $(EQUIVALENCE_PLACED)
+
+# sign-off; mutants join the checks once every bench run passes
+CI_SIGNOFF_CHECKS ?= lock,design,bench
+
+signoff-ci:
+	status=0; \
+	for level in $(LEVELS); do \
+		signoff run -j 4 signoff/$$level.toml --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff-ci/$$level || status=1; \
+	done; \
+	exit $$status
+
+# the partition is judged on its placed layout, the top on its netlist until CI places it
+early: $(QUAD_PLACED_DEF) $(BUILD)/synth/riverbed_cpc/riverbed_cpc.v
+	status=0; \
+	signoff run -j 4 signoff/antenna_quad.toml --early $(QUAD_PLACED_DEF) --out $(BUILD)/early/antenna_quad || status=1; \
+	signoff run -j 4 signoff/riverbed_cpc.toml --early $(BUILD)/synth/riverbed_cpc/riverbed_cpc.v --out $(BUILD)/early/riverbed_cpc || status=1; \
+	exit $$status
+
+# the partition first, since the top's check of levels reads its report
+signoff: layout-final
+	signoff run -j 4 signoff/antenna_quad.toml
+	signoff run -j 4 signoff/riverbed_cpc.toml
+
+views:
+	@echo "views: the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) need the routed layout, which the flow does not build yet" >&2
+	@exit 1
+
+# every step that CI runs, in order; each runs even if an earlier one failed
+CI_STEPS := check-tools signoff-ci synth place-ci equivalence-placed early check-floorplan
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+		start=$$(date +%s); \
+		if $(MAKE) --no-print-directory $$step; then \
+			passed=$$((passed + 1)); verdict=passed; \
+		else \
+			failed=$$((failed + 1)); verdict=FAILED; \
+		fi; \
+		echo "ci: $$step $$verdict in $$(( $$(date +%s) - start )) s"; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
