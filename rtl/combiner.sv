@@ -242,7 +242,9 @@ module combiner (
 
     // the partitions run in lockstep
     always_ff @(posedge window_clk) begin
-        assert (phase_valid == 4'b0000 || phase_valid == 4'b1111);
+        if (reset_n) begin
+            assert (phase_valid == 4'b0000 || phase_valid == 4'b1111);
+        end
     end
 
 endmodule

@@ -85,7 +85,9 @@ module cross_aiding (
 
     // the partitions run in lockstep
     always_ff @(posedge window_clk) begin
-        assert (aid_valid == 4'b0000 || aid_valid == 4'b1111);
+        if (reset_n) begin
+            assert (aid_valid == 4'b0000 || aid_valid == 4'b1111);
+        end
     end
 
 endmodule

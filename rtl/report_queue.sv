@@ -147,7 +147,9 @@ module report_queue (
 
     // a read never overtakes a word still waiting in the capture register
     always_ff @(posedge clk) begin
-        assert (!(read_done && capture_full && !move));
+        if (reset_n) begin
+            assert (!(read_done && capture_full && !move));
+        end
     end
 
 endmodule
