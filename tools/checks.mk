@@ -75,7 +75,7 @@ $(SCAN_DIR)/srams.v: | $(CHECKS)
 define scan-shift
 	python3 scripts/scan_chains.py $2 --top $3 --chains $4 $(if $5,--block-chains $5) --plusargs $(SCAN_DIR)/$1.args \
 		> $(SCAN_DIR)/$1.trace.log 2>&1; status=$$?; grep -E "FAIL|PASS" $(SCAN_DIR)/$1.trace.log; test $$status -eq 0
-	$(SCAN_VERILATOR) $6 --Mdir $(SCAN_DIR)/$1 $(SCAN_DIR)/cells.v $(SCAN_DIR)/srams.v tb/kit_clock_gate.sv $7 $2 tb/scan_shift_tb.sv \
+	$(SCAN_VERILATOR) $6 --Mdir $(SCAN_DIR)/$1 $(SCAN_DIR)/cells.v $(SCAN_DIR)/srams.v tb/cell_models.sv $7 $2 tb/scan_shift_tb.sv \
 		> $(SCAN_DIR)/$1.build.log 2>&1 || { grep -m 10 "%Error" $(SCAN_DIR)/$1.build.log; exit 1; }
 	timeout $(CHECK_TIMEOUT) $(SCAN_DIR)/$1/Vscan_shift_tb $(SCAN_RUN_ARGS) $$(cat $(SCAN_DIR)/$1.args) > $(SCAN_DIR)/$1.run.log 2>&1 || true
 	grep "^scan_shift: FAIL" $(SCAN_DIR)/$1.run.log || true
@@ -95,7 +95,7 @@ check-scan-bad: $(SCAN_DIR)/cells.v $(SCAN_DIR)/srams.v
 	grep "wrote" $(SCAN_DIR)/cut.log
 	python3 scripts/scan_chains.py $(SCAN_DIR)/antenna_quad_cut.v --top antenna_quad --chains 0-3 > $(SCAN_DIR)/cut.trace.log 2>&1 || true
 	@$(call expect-failure,$(SCAN_DIR)/cut.trace.log,^scan_chains: FAIL chain 1)
-	$(SCAN_VERILATOR) --Mdir $(SCAN_DIR)/cut $(SCAN_DIR)/cells.v $(SCAN_DIR)/srams.v tb/kit_clock_gate.sv $(SCAN_DIR)/antenna_quad_cut.v \
+	$(SCAN_VERILATOR) --Mdir $(SCAN_DIR)/cut $(SCAN_DIR)/cells.v $(SCAN_DIR)/srams.v tb/cell_models.sv $(SCAN_DIR)/antenna_quad_cut.v \
 		tb/scan_shift_tb.sv > $(SCAN_DIR)/cut.build.log 2>&1 || { grep -m 10 "%Error" $(SCAN_DIR)/cut.build.log; exit 1; }
 	timeout $(CHECK_TIMEOUT) $(SCAN_DIR)/cut/Vscan_shift_tb $(SCAN_RUN_ARGS) $$(cat $(SCAN_DIR)/intact.args) > $(SCAN_DIR)/cut.run.log 2>&1 || true
 	@$(call expect-failure,$(SCAN_DIR)/cut.run.log,^scan_shift: FAIL chain 1)
@@ -108,7 +108,7 @@ RESET_SRAM_MODELS := $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavio
 
 $(RESET_DIR)/files.f: designs/riverbed_cpc.json | $(CHECKS)
 	mkdir -p $(@D)
-	{ echo "+define+FUNCTIONAL"; printf '%s\n' $(RESET_SRAM_MODELS) tb/kit_clock_gate.sv; \
+	{ echo "+define+FUNCTIONAL"; printf '%s\n' $(RESET_SRAM_MODELS) tb/cell_models.sv; \
 		python3 -c "import json; print('\n'.join(json.load(open('$<'))['files']))"; echo tb/reset_state_tb.sv; } > $@
 
 define reset-state
