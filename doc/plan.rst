@@ -829,3 +829,160 @@ to 18 are the top's ``clk`` chains and bit 19 its ``hclk`` chain. No chain
 ends on a synchronizer's first stage. In the RTL the scan outputs are tied
 low, and the chains are stitched by location after the first global
 placement.
+
+Sizes
+-----
+
+The trial synthesis (``DEROTATOR_STAGES`` = 12, recorded in the runs) gave
+18,827 cells and 3,789 flip-flops for the partition and 12,201 cells and
+3,210 flip-flops for the top, SRAMs, clock gates and tie cells included. The
+loop filter is the largest unit (7,837 cells, of which 1,595 flip-flops hold
+the carried state, the error delay and the gain products), followed by the
+two CORDICs (3,864 and 3,709).
+
+Below 12 stages the alignment adds back the stages that the derotator saves,
+so the partition changes by only 472 cells between 12 and 10 stages, and by
+1,656 between 12 and 14:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``DEROTATOR_STAGES``
+     - 10
+     - 11
+     - 12
+     - 13
+     - 14
+   * - synthesized cells
+     - 18,355
+     - 18,649
+     - 18,827
+     - 20,272
+     - 20,483
+
+No setting reaches the estimate of 17,000, and 10 comes nearest, so
+``DEROTATOR_STAGES`` is 10. With 10 stages the derotator leaves an angle
+error of at most 20 units of 2^-16 cycle (0.11 degree), well inside the
+discriminator's own resolution after its 12 stages.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The partition's core is sized from its netlist with every flip-flop counted
+as its scan twin. The standard cells take 382,996 um2 and the three SRAMs
+252,620 um2. With 8% more cells for the tree, repair and ties, and 53%
+utilization, the core is 1,258,424 um2, or 1067.04 x 1179.36 um at the
+planned aspect ratio, in a block of 1076.64 x 1186.92 um.
+
+The spectrum banks sit at the north corners with their pins facing south, and
+the 34 sample pins lie in the 234 um between them. The loop-state SRAM sits
+at the south-west corner, mirrored so that its pins face north, and the south
+ports lie in the 280 um channel east of it. Rows are cut 12 um beside and
+18 um above and below each SRAM. Signals route on Metal2 to Metal5, with
+Metal1 left to cell pins and rails. The grid has Metal5 straps, which cross
+the SRAMs' Metal4 supply pins, and TopMetal1 straps, which are the
+partition's supply pins.
+
+Top
+~~~
+
+The four partitions stand in a row along the north edge with 20 um channels
+between them, about 24 um below the die edge, so that the sample ports'
+buffers have room above them. ``u_quad2`` and ``u_quad3`` are mirrored, so
+every port channel faces the die centre. The die is 4376.16 x 1512.00 um and
+the south strip 287.28 um tall.
+
+The snapshot corridor is 102 um tall along the strip's north side. Its three
+register columns are 280 um wide and centred 450, 1500 and 2900 um from the
+west edge of the core, below partition bodies and clear of the port
+channels. Each stage's 257 registers are held in their column by a region,
+and the corridor outside the columns is a placement blockage. South of the
+corridor the cross-aiding unit and the sequencer sit at the centre, beside
+the combiner and the calibration SRAM, and the report queue SRAM sits at the
+south edge next to the report port. Both top SRAMs face north. The top routes
+signals on Metal2 to TopMetal1 and carries power on TopMetal2, with its own
+TopMetal1 straps down to the strip's rails and a pair of TopMetal1 straps in
+each partition channel, which join the TopMetal2 straps over the partitions
+to the strip.
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every partition port is registered at its pin, and every path between a
+partition port register and a top register is one full ``clk`` cycle, so
+each boundary path shares one period between the two levels. The ports of
+``u_quad0`` and ``u_quad3`` lie about 1.25 mm across and 0.15 mm down from
+the units at the strip centre, so their routes are about 1.4 mm long
+(``u_quad1`` and ``u_quad2`` about 0.35 mm). A buffered route on Metal3 to
+Metal5 takes about 0.6 ns/mm at the slow corner, so the longest wire costs
+about 0.85 ns, plus 0.2 ns of driver load. With 0.45 ns clock-to-output and
+up to 0.7 ns of skew between the levels' registers, the top needs about
+2.2 ns of each boundary path and the partition about 0.5 ns, with 0.25 ns of
+uncertainty. The 5.5 ns left are split evenly, so the partition's budgets
+are 5.0 ns outside its south ports and 3.2 ns inside them. The sample ports
+are not registered at the top, so they take the top's 3.4 ns plus its input
+buffer, 3.7 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Direction
+     - ``func`` (ns)
+     - ``shift`` (ns)
+   * - ``sample_*``
+     - north
+     - in
+     - 0.0 to 3.7
+     - 0.0 to 12.0
+   * - ``rst_n``, ``seq_start``, ``seq_drop``, ``seq_gap``, ``aid_in_*``,
+       ``cfg_*``
+     - south
+     - in
+     - 0.0 to 5.0
+     - 0.0 to 12.0
+   * - ``seq_full``, ``seq_refused``, ``aid_out_*``, ``phase_*``,
+       ``cfg_ack``, ``cfg_rdata``
+     - south
+     - out
+     - 0.0 to 5.0
+     - 0.0 to 12.0
+   * - ``scan_in``, ``scan_out``
+     - south
+     - in, out
+     - 0.0 to 5.0
+     - 0.0 to 12.0
+
+Budgets count from the mean clock arrival at the partition's registers. The
+minimum delays are 0.0 because boundary hold is closed by the top's tree,
+balanced to the partition's insertion, and by hold cells for the rest. In
+``shift`` each port gets the tester's 10 ns plus 2 ns of strip wiring.
+
+Margins
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Derivation
+     - Margin at the slow corner
+   * - 512x32 read into its capture register
+     - 8.47 ns less 6.4 ns access, 0.25 ns uncertainty, 5% derate and setup
+     - about 1.1 ns before clock skew
+   * - 256-word reads into their capture registers
+     - 8.47 ns less 5.2 ns access and the same terms
+     - about 2.4 ns
+   * - SRAM input hold
+     - 1.05 ns on ``A_DIN`` and 0.85 ns on ``A_ADDR`` at the slow corner,
+       0.36 ns at the fast corner, against registers clocked from the same
+       tree
+     - covered by hold cells, counted against the 10% limit
+   * - common term (recursion cycle 2 to 3)
+     - sum of four 18-bit values times a 12-bit gain in one carry-save tree
+     - 0.05 ns at synthesis, +0.79 ns for the top's worst path after
+       placement

@@ -1,5 +1,5 @@
 module antenna_quad #(
-    parameter int DEROTATOR_STAGES = 12
+    parameter int DEROTATOR_STAGES = 10
 ) (
     input  logic        clk,
     input  logic        rst_n,

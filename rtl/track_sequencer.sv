@@ -1,5 +1,5 @@
 module track_sequencer #(
-    parameter int DEROTATOR_STAGES = 12
+    parameter int DEROTATOR_STAGES = 10
 ) (
     input  logic       clk,
     input  logic       reset_n,
