@@ -19,26 +19,43 @@ QUAD_ENV = LAYOUT_RESULTS=$(abspath $(QUAD)) LAYOUT_NETLIST=$(abspath $(QUAD_NET
 TOP_ENV = LAYOUT_RESULTS=$(abspath $(TOP)) LAYOUT_NETLIST=$(abspath $(TOP_NETLIST)) LAYOUT_SDC=$(abspath $(TOP_SDC)) \
 	LAYOUT_PARTITION_VIEWS=$(abspath $(QUAD))
 
-.PHONY: place-ci place-quad views-quad place-top place layout-picture check-floorplan check-floorplan-top layout-final
+.PHONY: place-ci place-quad views-quad place-top place layout-picture check-floorplan check-floorplan-top layout-final flat-timing
+
+# hand-off files of each level
+QUAD_FINAL_VIEWS := $(addprefix $(QUAD)/,final.def final.v final.gds final.sdc final_slow.spef final_typ.spef final_fast.spef)
+QUAD_VIEWS := $(addprefix $(QUAD)/,antenna_quad.lef antenna_quad_slow.lib antenna_quad_typ.lib antenna_quad_fast.lib)
+TOP_FINAL_VIEWS := $(addprefix $(TOP)/,final.def final.v final.gds final.sdc final_slow.spef final_typ.spef final_fast.spef)
+TOP_VIEWS := $(addprefix $(TOP)/,riverbed_cpc.lef riverbed_cpc_slow.lib riverbed_cpc_typ.lib riverbed_cpc_fast.lib)
 
 place-ci: $(QUAD)/3_global.odb
 
 place-quad: $(QUAD)/3_place.odb
 
-views-quad: $(QUAD)/antenna_quad.lef
+views-quad: $(QUAD_VIEWS)
 
 place-top: $(TOP)/3_place.odb
 
 place: place-quad place-top
 
-layout-final:
-	@echo "layout-final: clock tree, routing and the final views are not part of the flow yet" >&2
-	@exit 1
+layout-final: $(QUAD)/final.odb $(QUAD_VIEWS) $(TOP)/final.odb
+
+# a stage of one session: folder, stage, stage before it, script, shared files, environment; it
+# reruns when the database before it, its script or the shared files change in content
+define layout-stage
+$1/$2.sha: $1/$3.odb FORCE
+	$$(call refresh-stamp,$1/$3.odb $4 $5,$$(LAYOUT_THREADS))
+
+$1/$2.odb: $1/$2.sha
+	$6 $$(LAYPNR) -log $1/$2.log $4 > /dev/null || { tail -20 $1/$2.log; exit 1; }
+endef
 
 # one session a stage, rerun when the hash of what it reads changes
 
+QUAD_SHARED = $(LAYOUT_COMMON) flow/antenna_quad/setup.tcl flow/antenna_quad/settings.tcl $(QUAD_SDC)
+QUAD_PLACE_SCRIPTS := $(addprefix flow/antenna_quad/,floorplan.tcl pdn.tcl place.tcl)
+
 $(QUAD)/inputs.sha: FORCE
-	$(call refresh-stamp,$(QUAD_NETLIST) $(QUAD_SDC) $(LAYOUT_COMMON) $(wildcard flow/antenna_quad/*.tcl),$(LAYOUT_THREADS))
+	$(call refresh-stamp,$(QUAD_NETLIST) $(QUAD_SHARED) $(QUAD_PLACE_SCRIPTS),$(LAYOUT_THREADS))
 
 $(QUAD)/1_floorplan.odb: $(QUAD)/inputs.sha
 	$(QUAD_ENV) $(LAYPNR) -log $(QUAD)/1_floorplan.log flow/antenna_quad/floorplan.tcl > /dev/null \
@@ -58,17 +75,31 @@ $(QUAD)/3_place.odb: $(QUAD)/3_global.odb
 	$(QUAD_ENV) LAYOUT_STEP=detail $(LAYPNR) -log $(QUAD)/3_place.log flow/antenna_quad/place.tcl > /dev/null \
 		|| { tail -20 $(QUAD)/3_place.log; exit 1; }
 
+$(eval $(call layout-stage,$(QUAD),4_cts,3_place,flow/antenna_quad/cts.tcl,$(QUAD_SHARED),$(QUAD_ENV)))
+$(eval $(call layout-stage,$(QUAD),5_1_grt,4_cts,flow/antenna_quad/grt.tcl,$(QUAD_SHARED),$(QUAD_ENV)))
+$(eval $(call layout-stage,$(QUAD),5_2_route,5_1_grt,flow/antenna_quad/route.tcl,$(QUAD_SHARED),$(QUAD_ENV)))
+$(eval $(call layout-stage,$(QUAD),5_3_eco,5_2_route,flow/antenna_quad/eco.tcl,$(QUAD_SHARED),$(QUAD_ENV)))
+$(eval $(call layout-stage,$(QUAD),final,5_3_eco,flow/antenna_quad/finish.tcl,$(QUAD_SHARED),$(QUAD_ENV)))
+
+$(QUAD_FINAL_VIEWS): $(QUAD)/final.odb
+
 # each corner's timing view in a session of its own, so that none takes another corner's delays
-$(QUAD)/antenna_quad.lef: $(QUAD)/3_place.odb
+$(QUAD)/views.sha: $(QUAD)/final.odb FORCE
+	$(call refresh-stamp,$(QUAD)/final.odb $(QUAD_FINAL_VIEWS) flow/antenna_quad/views.tcl $(QUAD_SHARED),$(LAYOUT_THREADS))
+
+$(QUAD_VIEWS) &: $(QUAD)/views.sha
 	for corner in slow typ fast; do \
-		$(QUAD_ENV) LAYOUT_STEP=views LAYOUT_CORNER=$$corner $(LAYPNR) -log $(QUAD)/views_$$corner.log \
-			flow/antenna_quad/place.tcl > /dev/null || { tail -20 $(QUAD)/views_$$corner.log; exit 1; }; \
+		$(QUAD_ENV) LAYOUT_CORNER=$$corner $(LAYPNR) -log $(QUAD)/views_$$corner.log \
+			flow/antenna_quad/views.tcl > /dev/null || { tail -20 $(QUAD)/views_$$corner.log; exit 1; }; \
 	done
 
-$(TOP)/inputs.sha: FORCE
-	$(call refresh-stamp,$(TOP_NETLIST) $(TOP_SDC) $(LAYOUT_COMMON) $(wildcard flow/riverbed_cpc/*.tcl),$(LAYOUT_THREADS))
+TOP_SHARED = $(LAYOUT_COMMON) flow/riverbed_cpc/setup.tcl flow/riverbed_cpc/settings.tcl $(TOP_SDC) $(QUAD_VIEWS)
+TOP_PLACE_SCRIPTS := $(addprefix flow/riverbed_cpc/,floorplan.tcl pdn.tcl place.tcl)
 
-$(TOP)/1_floorplan.odb: $(TOP)/inputs.sha $(QUAD)/antenna_quad.lef
+$(TOP)/inputs.sha: $(QUAD_VIEWS) FORCE
+	$(call refresh-stamp,$(TOP_NETLIST) $(TOP_SHARED) $(TOP_PLACE_SCRIPTS),$(LAYOUT_THREADS))
+
+$(TOP)/1_floorplan.odb: $(TOP)/inputs.sha
 	$(TOP_ENV) $(LAYPNR) -log $(TOP)/1_floorplan.log flow/riverbed_cpc/floorplan.tcl > /dev/null \
 		|| { tail -20 $(TOP)/1_floorplan.log; exit 1; }
 
@@ -86,10 +117,33 @@ $(TOP)/3_place.odb: $(TOP)/3_global.odb
 
 $(TOP)/3_place.def: $(TOP)/3_place.odb
 
-# picture of the placed top, from its DEF
-layout-picture: $(TOP)/3_place.def
+$(eval $(call layout-stage,$(TOP),4_cts,3_place,flow/riverbed_cpc/cts.tcl,$(TOP_SHARED),$(TOP_ENV)))
+$(eval $(call layout-stage,$(TOP),5_1_grt,4_cts,flow/riverbed_cpc/grt.tcl,$(TOP_SHARED),$(TOP_ENV)))
+$(eval $(call layout-stage,$(TOP),5_2_route,5_1_grt,flow/riverbed_cpc/route.tcl,$(TOP_SHARED),$(TOP_ENV)))
+$(eval $(call layout-stage,$(TOP),5_3_eco,5_2_route,flow/riverbed_cpc/eco.tcl,$(TOP_SHARED),$(TOP_ENV)))
+$(eval $(call layout-stage,$(TOP),final,5_3_eco,flow/riverbed_cpc/finish.tcl,$(TOP_SHARED),$(TOP_ENV)))
+
+$(TOP_FINAL_VIEWS): $(TOP)/final.odb
+
+$(TOP)/views.sha: $(TOP)/final.odb FORCE
+	$(call refresh-stamp,$(TOP)/final.odb $(TOP_FINAL_VIEWS) flow/riverbed_cpc/views.tcl $(TOP_SHARED),$(LAYOUT_THREADS))
+
+$(TOP_VIEWS) &: $(TOP)/views.sha
+	for corner in slow typ fast; do \
+		$(TOP_ENV) LAYOUT_CORNER=$$corner $(LAYPNR) -log $(TOP)/views_$$corner.log \
+			flow/riverbed_cpc/views.tcl > /dev/null || { tail -20 $(TOP)/views_$$corner.log; exit 1; }; \
+	done
+
+# clock arrival and timing of both levels read flat, from the routed netlists and their parasitics
+flat-timing: $(TOP)/final.odb $(QUAD)/final.odb
+	$(TOP_ENV) $(LAYPNR) -log $(TOP)/flat.log flow/riverbed_cpc/flat.tcl > /dev/null \
+		|| { tail -20 $(TOP)/flat.log; exit 1; }
+	grep -E "^flat:|^wns|^worst" $(TOP)/flat.log
+
+# picture of the routed top, from its DEF
+layout-picture: $(TOP)/final.def
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS=$(abspath $(QUAD)/antenna_quad.lef) PICTURE_DEF=$(abspath $<) \
-		PICTURE_PNG=$(abspath doc/riverbed_cpc_placed.png) PICTURE_WIDTH=1200 \
+		PICTURE_PNG=$(abspath doc/riverbed_cpc_routed.png) PICTURE_WIDTH=1200 \
 		openroad -no_init -exit flow/common/picture.tcl > $(TOP)/picture.log 2>&1 \
 		|| { tail -20 $(TOP)/picture.log; exit 1; }
 
