@@ -36,14 +36,18 @@ equivalence: $(EQUIVALENCE_SYNTH)
 
 equivalence-placed: $(EQUIVALENCE_PLACED)
 
-# sign-off; mutants join the checks once every bench run passes
-CI_SIGNOFF_CHECKS ?= lock,design,bench
+# sign-off of the sources at both levels side by side, mutants and coverage included
+CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
 
 signoff-ci:
+	mkdir -p $(BUILD)/signoff-ci
 	status=0; \
 	for level in $(LEVELS); do \
-		signoff run -j 4 signoff/$$level.toml --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff-ci/$$level || status=1; \
+		signoff run -j 4 signoff/$$level.toml --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff-ci/$$level \
+			> $(BUILD)/signoff-ci/$$level.log 2>&1 & \
 	done; \
+	for level in $(LEVELS); do wait -n || status=1; done; \
+	cat $(foreach level,$(LEVELS),$(BUILD)/signoff-ci/$(level).log); \
 	exit $$status
 
 # the partition is judged on its placed layout, the top on its netlist until CI places it
@@ -55,12 +59,12 @@ early: $(QUAD_PLACED_DEF) $(BUILD)/synth/riverbed_cpc/riverbed_cpc.v
 
 # the partition first, since the top's check of levels reads its report
 signoff: layout-final
-	signoff run -j 4 signoff/antenna_quad.toml
-	signoff run -j 4 signoff/riverbed_cpc.toml
+	signoff run -j 8 signoff/antenna_quad.toml
+	signoff run -j 8 signoff/riverbed_cpc.toml
 
-views:
-	@echo "views: the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) need the routed layout, which the flow does not build yet" >&2
-	@exit 1
+# hand-off views of both levels: GDS, LEF, Liberty of each corner, netlist, SPEF of each corner, SDC
+views: $(QUAD_FINAL_VIEWS) $(QUAD_VIEWS) $(TOP_FINAL_VIEWS) $(TOP_VIEWS)
+	@printf '%s\n' $^
 
 # every step that CI runs, in order; each runs even if an earlier one failed
 CI_STEPS := check-tools signoff-ci synth place-ci equivalence-placed early check-floorplan

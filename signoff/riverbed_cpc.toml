@@ -1,10 +1,16 @@
 include = "signoff/riverbed_cpc.limits.toml"
 design = "designs/riverbed_cpc.json"
+# the die is 6.6 mm2, four times the partition, and its decks and extraction take as much longer
+patience = 3
 
 [files]
 synth = "build/synth/riverbed_cpc/riverbed_cpc.v"
 def = "build/layout/riverbed_cpc/final.def"
 gds = "build/layout/riverbed_cpc/final.gds"
+
+# the kit's extra rules run on one core and take over an hour on a die of this size; they are left to the release run
+[decks]
+extra_rules = false
 
 [[mode]]
 name = "func"
@@ -17,8 +23,10 @@ sdc = ["constraints/riverbed_cpc.shift.sdc"]
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
+# the flow platform's Liberty of this SRAM limits A_DOUT to 6.4e-14 pF, a fault that the kit's own copy does not have
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib" }
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"

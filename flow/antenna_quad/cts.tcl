@@ -1,14 +1,25 @@
+set corners {slow fast}
 source [file dirname [file normalize [info script]]]/setup.tcl
+source $flow_dir/../common/clock.tcl
 
 load_design $design 3_place
 read_constraints $::env(LAYOUT_SDC)
 set_routing_layers -signal $signal_layers
 set_dont_use $dont_use_cells
 
-clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_enable \
+# a buffer at every port that switches, as sign-off asks
+
+buffer_ports -inputs -outputs
+global_connect
+detailed_placement
+
+# tree on the registers alone, then the SRAMs beside their capture registers
+
+set sram_clocks [detach_macro_clocks $kit_srams $sram_clock_pin]
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
     -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
-    -max_skew $cts_max_skew
-set_propagated_clock [all_clocks]
+    -distance_between_buffers $cts_buffer_distance -max_skew $cts_max_skew -no_gate_clones
+attach_macro_clocks $sram_clocks clk $cts_cluster_size
 global_connect
 detailed_placement
 
@@ -20,20 +31,36 @@ foreach clock [all_clocks] {
     }
 }
 
+# port budgets follow the tree from here on
+
+set ::clock_tree_built 1
+read_constraints $::env(LAYOUT_SDC)
+set_propagated_clock [all_clocks]
+
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $repair_setup_margin
+set before_hold [inst_names]
 repair_timing -hold -hold_margin $hold_margin
+lassign [added_area $before_hold] hold_count hold_area
 global_connect
 detailed_placement
 check_placement -verbose
 
+# reports
+
 estimate_parasitics -placement
 report_clock_skew
+report_clock_latency
 report_wns -digits 3
 report_tns -digits 3
 report_worst_slack -min -digits 3
+report_corner_slacks cts $corners
+report_macro_clocks $kit_srams $sram_clock_pin clk $corners
 report_checks -path_delay max -group_path_count 3 -digits 3
 report_checks -path_delay min -group_path_count 3 -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+puts [format "cts: %d hold buffers, %.0f um2, %.1f %% of the cell area" $hold_count $hold_area \
+    [expr {100.0 * $hold_area / [cell_area]}]]
 report_utilization
 
 stop_on_faults [list \

@@ -3,15 +3,18 @@ source [file dirname [file normalize [info script]]]/setup.tcl
 load_design $design ""
 read_constraints $::env(LAYOUT_SDC)
 
-# core size from the scan netlist
+# the outline was fixed from the first full pass, so the top's floorplan and grid stay put; the
+# netlist's own estimate is printed beside it and must fit
 
 lassign [netlist_areas] cell_area sram_area
 set core_area [expr {($cell_area * $layout_allowance + $sram_area) / $target_utilization}]
-set core_width [expr {max($core_width_min, sqrt($core_area / $core_aspect))}]
-set core_width [snap_up $core_width $site_width]
-set core_height [snap_up [expr {$core_area / $core_width}] $row_height]
-puts [format "floorplan: cells %.0f um2 with scan, SRAMs %.0f um2, core %.2f x %.2f um" \
-    $cell_area $sram_area $core_width $core_height]
+set core_width $core_width_fixed
+set core_height $core_height_fixed
+puts [format "floorplan: cells %.0f um2 with scan, SRAMs %.0f um2, estimate %.0f um2, core %.2f x %.2f um" \
+    $cell_area $sram_area $core_area $core_width $core_height]
+if {$core_area > $core_width * $core_height} {
+    error "floorplan: the netlist needs $core_area um2, more than the fixed core"
+}
 
 set core_x1 $core_margin_x
 set core_y1 $core_margin_y

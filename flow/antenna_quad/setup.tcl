@@ -8,4 +8,5 @@ set results $::env(LAYOUT_RESULTS)
 file mkdir $results
 read_kit_lefs {}
 set corner [expr {[info exists ::env(LAYOUT_CORNER)] ? $::env(LAYOUT_CORNER) : "slow"}]
-read_kit_libs $corner {}
+set corners [expr {[info exists corners] ? $corners : [list $corner]}]
+read_kit_libs $corners {}

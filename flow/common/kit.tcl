@@ -15,8 +15,17 @@ set kit_corners {
 
 # the flow platform's copy where it has one, because sign-off reads that copy and its via rules differ from the kit's
 
+# the platform's Liberty of the 256x64 SRAM limits A_DOUT to 6.4e-14 pF, where the kit's own copy
+# gives 0.064 pF like the other SRAMs, so that view is taken from the kit (sign-off is told the same)
+set kit_own_views {RM_IHPSG13_1P_256x64_c2_bm_bist_*.lib}
+
 proc kit_view {folder kind file} {
     set platform $::kit_platform/$kind/$file
+    foreach pattern $::kit_own_views {
+        if {[string match $pattern $file]} {
+            set platform ""
+        }
+    }
     if {[file exists $platform]} {
         return $platform
     }
@@ -34,14 +43,25 @@ proc read_kit_lefs {blocks} {
     }
 }
 
-proc read_kit_libs {corner blocks} {
-    set suffix [dict get $::kit_corners $corner]
-    read_liberty [kit_view sg13g2_stdcell lib sg13g2_stdcell_[dict get $suffix stdcell].lib]
-    foreach sram $::kit_srams {
-        read_liberty [kit_view sg13g2_sram lib ${sram}_[dict get $suffix sram].lib]
+# one corner, or several for hold repair at the fast corner beside setup at the slow one
+
+proc read_kit_libs {corners blocks} {
+    set options {}
+    if {[llength $corners] > 1} {
+        define_corners {*}$corners
     }
-    foreach {name views} $blocks {
-        read_liberty [dict get $views $corner]
+    foreach corner $corners {
+        if {[llength $corners] > 1} {
+            set options [list -corner $corner]
+        }
+        set suffix [dict get $::kit_corners $corner]
+        read_liberty {*}$options [kit_view sg13g2_stdcell lib sg13g2_stdcell_[dict get $suffix stdcell].lib]
+        foreach sram $::kit_srams {
+            read_liberty {*}$options [kit_view sg13g2_sram lib ${sram}_[dict get $suffix sram].lib]
+        }
+        foreach {name views} $blocks {
+            read_liberty {*}$options [dict get $views $corner]
+        }
     }
 }
 

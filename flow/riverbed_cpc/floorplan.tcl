@@ -1,4 +1,5 @@
 source [file dirname [file normalize [info script]]]/setup.tcl
+source $flow_dir/../common/blocks.tcl
 
 load_design $design ""
 read_constraints $::env(LAYOUT_SDC)
@@ -63,6 +64,10 @@ dict set expected [$report_inst getName] MX
 dict set expected [$calibration_inst getName] MX
 
 cut_rows -halo_width_x $sram_halo_x -halo_width_y $sram_halo_y
+
+# rows in the north margin for the sample ports' buffers, which the halo above the partitions took;
+# they are there for the grid's rails, and leave again before placement
+add_rows_in $core_x1 [expr {$partition_y + $partition_height + $north_row_gap}] $core_x2 $core_y2
 
 # no rows and a blockage in the corridor outside the register columns
 

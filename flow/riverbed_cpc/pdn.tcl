@@ -1,4 +1,5 @@
 source [file dirname [file normalize [info script]]]/setup.tcl
+source $flow_dir/../common/blocks.tcl
 
 load_design $design 1_floorplan
 
@@ -39,6 +40,10 @@ add_pdn_connect -grid srams -layers {Metal4 Metal5}
 add_pdn_connect -grid srams -layers {Metal5 TopMetal1}
 
 pdngen
+
+# the north margin's rows keep their rails, but no cell is placed there until the port buffers
+set partition_box [[[ord::get_db_block] findInst [lindex $partition_instances 0]] getBBox]
+remove_rows_above [micron [$partition_box yMax]]
 
 stop_on_faults [list "supplies" [check_supplies -floorplanning]]
 

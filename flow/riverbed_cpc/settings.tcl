@@ -5,6 +5,7 @@ set partition antenna_quad
 set partition_instances {u_quad0 R0 u_quad1 R0 u_quad2 MY u_quad3 MY}
 set partition_channel 20.0
 set north_margin 20.0
+set north_row_gap 1.0
 set strip_height 290.0
 set strip_gap 10.0
 set core_margin_x 4.8
@@ -64,7 +65,7 @@ set scan_enable_buffer sg13g2_buf_4
 set scan_enable_fanout 8
 
 # placement
-set place_density 0.6
+set place_density 0.5
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set repair_setup_margin 0.0
 
@@ -74,4 +75,32 @@ set cts_root_buffer sg13g2_buf_16
 set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_max_skew 0.15
-set hold_margin 0.1
+set cts_buffer_distance 160.0
+set sram_clock_pin A_CLK
+set hold_margin 0.15
+set host_reset_sync_input {u_ahb_crossing.u_host_reset_sync.first*/D}
+
+# routing, with Metal2 and Metal3 held back so that detailed routing finds room near the pins
+set layer_adjustments {Metal2 0.3 Metal3 0.2 Metal4 0.1 Metal5 0.1 TopMetal1 0.1}
+set bottom_signal_layer Metal2
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+# rows within this reach of a partition pin take its diode, and of a port its buffer
+set pin_diode_reach 120.0
+set port_buffer_reach 120.0
+# decap by the gate area of each cell at about 13 fF/um2, in pF
+set decap_cells {sg13g2_decap_8 0.037 sg13g2_decap_4 0.018}
+set decap_target 20.0
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set routed_hold_margin 0.05
+set routed_setup_margin 0.05
+set eco_rounds 3
+# setup kept in hand at global route for the routed wires at maximum RC
+set grt_rounds 3
+set routing_setup_margin 0.3
+
+# final views, with the RC spread that sign-off puts on the kit's nominal rules
+set extraction_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+set extraction_spread {slow 1.12 typ 1.0 fast 0.88}
+set gds_tech $::env(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt
+set gds_allow_empty {RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)}

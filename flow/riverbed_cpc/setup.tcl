@@ -14,4 +14,5 @@ set blocks [dict create $partition [dict create \
     fast $views/${partition}_fast.lib]]
 set corner [expr {[info exists ::env(LAYOUT_CORNER)] ? $::env(LAYOUT_CORNER) : "slow"}]
 read_kit_lefs $blocks
-read_kit_libs $corner $blocks
+set corners [expr {[info exists corners] ? $corners : [list $corner]}]
+read_kit_libs $corners $blocks

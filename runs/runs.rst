@@ -1,0 +1,113 @@
+Layout runs
+===========
+
+Each run below decided something; its record is in ``runs/routing.rst``.
+Slack is at the slow corner for setup and at the fast corner for hold, on
+extracted wires once the layout is routed and on the global routes before
+that. Overflow counts gcell edges over their real capacity, and DRC the
+markers of the router's checker. Area is the standard-cell area without
+fill and decap, at the last stage reached; the logs of T1 and T2 were
+overwritten by the runs after them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - Q1, hold margin 0.1 ns
+     - partition
+     - GDS
+     - 0.000
+     - 0.000
+     - +0.023
+     - 0
+     - 0
+     - 416,437
+   * - Q2, hold margin 0.15 ns
+     - partition
+     - GDS, sign-off
+     - 0.000
+     - 0.000
+     - +0.066
+     - 0
+     - 0
+     - 417,943
+   * - Q3, port buffers
+     - partition
+     - GDS, views, sign-off
+     - 0.000
+     - 0.000
+     - +0.103
+     - 0
+     - 0
+     - 417,651
+   * - T1, density 0.6, adjustments 0.65 and 0.5
+     - top
+     - global route
+     - -0.414
+     - -1.007
+     - +0.151
+     - 0 (8,394 gcells over the adjusted capacity)
+     -
+     - not kept
+   * - T2, density 0.5, adjustments 0.3 and 0.2
+     - top
+     - global route
+     - -2.688
+     - -4.412
+     - +0.145
+     - 0
+     -
+     - not kept
+   * - T3, second repair round at global route
+     - top
+     - GDS
+     - -0.389
+     - -0.882
+     - +0.049
+     - 0
+     - 0
+     - 353,666
+   * - T4, port buffers, 0.3 ns kept at global route
+     - top
+     - GDS
+     - 0.000
+     - 0.000
+     - +0.141
+     - 0
+     - 0
+     - 354,280
+   * - T5, port buffers kept, ECO in rounds
+     - top
+     - GDS, views
+     - 0.000
+     - 0.000
+     - +0.143
+     - 0
+     - 0
+     - 357,094
+   * - T6, rows in the north margin, three rounds at global route
+     - top
+     - GDS, views
+     - 0.000
+     - 0.000
+     - +0.116
+     - 0
+     - 0
+     - 356,176
+   * - T7, diodes at every partition input
+     - top
+     - GDS, views, sign-off
+     - 0.000
+     - 0.000
+     - +0.079
+     - 0
+     - 0
+     - 361,214
