@@ -54,7 +54,7 @@ endef
 QUAD_SHARED = $(LAYOUT_COMMON) flow/antenna_quad/setup.tcl flow/antenna_quad/settings.tcl $(QUAD_SDC)
 QUAD_PLACE_SCRIPTS := $(addprefix flow/antenna_quad/,floorplan.tcl pdn.tcl place.tcl)
 
-$(QUAD)/inputs.sha: FORCE
+$(QUAD)/inputs.sha: $(QUAD_NETLIST) FORCE
 	$(call refresh-stamp,$(QUAD_NETLIST) $(QUAD_SHARED) $(QUAD_PLACE_SCRIPTS),$(LAYOUT_THREADS))
 
 $(QUAD)/1_floorplan.odb: $(QUAD)/inputs.sha
@@ -96,7 +96,7 @@ $(QUAD_VIEWS) &: $(QUAD)/views.sha
 TOP_SHARED = $(LAYOUT_COMMON) flow/riverbed_cpc/setup.tcl flow/riverbed_cpc/settings.tcl $(TOP_SDC) $(QUAD_VIEWS)
 TOP_PLACE_SCRIPTS := $(addprefix flow/riverbed_cpc/,floorplan.tcl pdn.tcl place.tcl)
 
-$(TOP)/inputs.sha: $(QUAD_VIEWS) FORCE
+$(TOP)/inputs.sha: $(TOP_NETLIST) $(QUAD_VIEWS) FORCE
 	$(call refresh-stamp,$(TOP_NETLIST) $(TOP_SHARED) $(TOP_PLACE_SCRIPTS),$(LAYOUT_THREADS))
 
 $(TOP)/1_floorplan.odb: $(TOP)/inputs.sha

@@ -2,13 +2,13 @@
 
 POPPY_DIR := $(BUILD)/bench/poppy
 
-.PHONY: bench-poppy
+.PHONY: bench-four-state
 
 $(POPPY_DIR)/files.f: $(BENCH_DESIGN) tb/bench.mk tools/poppy.mk
 	@mkdir -p $(POPPY_DIR)
 	@printf '%s\n' tb/cell_models.sv $(BENCH_MACROS) $(BENCH_RTL) $(BENCH_FILES) > $@
 
-bench-poppy: $(POPPY_DIR)/files.f
+bench-four-state: $(POPPY_DIR)/files.f
 	@mkdir -p $(POPPY_DIR)/runs
 	@failed=0; begin=$$(date +%s.%N); \
 	while read -r name args; do \
@@ -20,10 +20,10 @@ bench-poppy: $(POPPY_DIR)/files.f
 		poppy sim -f $(POPPY_DIR)/files.f -DFUNCTIONAL -I tb --timescale 1ns/1ps --cache $(POPPY_DIR)/cache \
 			--top riverbed_tb --seed $$seed $$start $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1 || status=$$?; \
 		if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
-			echo "poppy: $$name passed"; \
+			echo "four-state: $$name passed"; \
 		else \
-			echo "poppy: $$name FAILED ($$log)"; failed=1; \
+			echo "four-state: $$name FAILED ($$log)"; failed=1; \
 		fi; \
 	done < <($(BENCH_LIST)); \
-	echo "poppy: all runs in $$(python3 -c "print(round($$(date +%s.%N) - $$begin, 1))") s"; \
+	echo "four-state: all runs in $$(python3 -c "print(round($$(date +%s.%N) - $$begin, 1))") s"; \
 	test $$failed -eq 0
