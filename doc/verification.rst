@@ -67,7 +67,7 @@ partition's RTL on every (track, antenna), and the lockstep of the four
 partitions is asserted at the top.
 
 The testbench runs in Verilator, as sign-off does (``make bench``), and in
-the four-state simulator (``make bench-poppy``). Each check was seen to fail
+the four-state simulator (``make bench-four-state``). Each check was seen to fail
 once, in a scratch build with a fault switched on by a plusarg that no design
 file lists: a flipped model bit, a lowered 800-cycle bound, a shifted word
 index, off-by-one snapshot and reset timings, a wrong counter, drop age and
