@@ -251,3 +251,53 @@ The top netlist was not proved against its RTL. Timing here is the
 synthesis estimate and path report only, at the slow corner, without hold.
 The cell counts after layout are estimates until the clock tree and hold
 repair have run.
+
+At 10 stages
+------------
+
+After the change to 10 stages (commit "DEROTATOR_STAGES = 10"), the
+hierarchical run (``make synth-counts``) counts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition unit
+     - Cells
+     - Flip-flops
+   * - loop filter
+     - 7,829
+     - 1,595
+   * - discriminator
+     - 3,885
+     - 661
+   * - derotator
+     - 3,150
+     - 541
+   * - phase predictor
+     - 1,666
+     - 344
+   * - configuration port
+     - 488
+     - 176
+   * - spectrum buffer
+     - 381
+     - 171
+   * - correlator
+     - 335
+     - 74
+   * - alignment
+     - 326
+     - 152
+   * - track sequencer
+     - 163
+     - 48
+   * - partition level, wrappers and gate
+     - 276
+     - 1
+   * - total (hierarchical run)
+     - 18,499
+     - 3,763
+
+The flat netlists have 18,355 cells (3,763 flip-flops) for the partition
+and 12,239 cells (3,210 flip-flops) for the top, whose units are unchanged
+apart from the assertions guarded since the first run.
