@@ -43,6 +43,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
+# an AHB-Lite slave treats SEQ like NONSEQ, so the low bit of the transfer type is not needed
+[[allow]]
+what = "unread_input"
+names = ["ahb_trans[0]"]
+reason = "AHB-Lite transfers are told apart by ahb_trans[1] alone; SEQ and NONSEQ are handled alike"
+
 # crossings
 [[crossing]]
 scheme = "synchroniser"
