@@ -145,3 +145,33 @@ Open and unchecked
 * The strip's crowding was not tried with other densities or layer
   adjustments.
 * Routing, the views of a routed partition and IR drop are not run yet.
+
+Rerun after the scan budget fix
+-------------------------------
+
+``scan_in[19]`` and ``scan_out[19]`` were moved to ``hclk`` in both top
+constraint files (commit "Constraints by level and mode"), and the top was
+placed again from the same netlist. Both failing endpoints cleared: the
+``hclk`` chain is now timed within its own clock, and the repair closed the
+combiner path after it stopped chasing the cross-clock scan path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - WNS / TNS (ns)
+     - -4.754 / -4.854
+     - 0.000 / 0.000
+   * - worst slack of ``clk`` (ns)
+     - -0.101
+     - +0.787
+   * - utilization of the core, partitions included
+     - 84.9%
+     - 84.9%
+
+The worst path after the fix runs from ``u_combiner.beat[1]`` to
+``u_combiner.psi[15]`` with +0.900 ns. The global route after placement
+still warned of crowding up to 132% near (3010, 115) um, at the east edge of
+the third register column, which the routing runs took up.
