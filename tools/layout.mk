@@ -15,8 +15,9 @@ TOP := $(LAYOUT)/riverbed_cpc
 QUAD_PLACED_DEF := $(QUAD)/3_global.def
 QUAD_PLACED_NETLIST := $(QUAD)/3_global.v
 
-QUAD_ENV = LAYOUT_RESULTS=$(abspath $(QUAD)) LAYOUT_NETLIST=$(abspath $(QUAD_NETLIST)) LAYOUT_SDC=$(abspath $(QUAD_SDC))
-TOP_ENV = LAYOUT_RESULTS=$(abspath $(TOP)) LAYOUT_NETLIST=$(abspath $(TOP_NETLIST)) LAYOUT_SDC=$(abspath $(TOP_SDC)) \
+LAYOUT_HOOKS := tools/layout_hooks.tcl
+QUAD_ENV = LAYOUT_HOOKS=$(abspath $(LAYOUT_HOOKS)) LAYOUT_RESULTS=$(abspath $(QUAD)) LAYOUT_NETLIST=$(abspath $(QUAD_NETLIST)) LAYOUT_SDC=$(abspath $(QUAD_SDC))
+TOP_ENV = LAYOUT_HOOKS=$(abspath $(LAYOUT_HOOKS)) LAYOUT_RESULTS=$(abspath $(TOP)) LAYOUT_NETLIST=$(abspath $(TOP_NETLIST)) LAYOUT_SDC=$(abspath $(TOP_SDC)) \
 	LAYOUT_PARTITION_VIEWS=$(abspath $(QUAD))
 
 .PHONY: place-ci place-quad views-quad place-top place layout-picture check-floorplan check-floorplan-top layout-final flat-timing
@@ -51,7 +52,7 @@ endef
 
 # one session a stage, rerun when the hash of what it reads changes
 
-QUAD_SHARED = $(LAYOUT_COMMON) flow/antenna_quad/setup.tcl flow/antenna_quad/settings.tcl $(QUAD_SDC)
+QUAD_SHARED = $(LAYOUT_COMMON) $(LAYOUT_HOOKS) flow/antenna_quad/setup.tcl flow/antenna_quad/settings.tcl $(QUAD_SDC)
 QUAD_PLACE_SCRIPTS := $(addprefix flow/antenna_quad/,floorplan.tcl pdn.tcl place.tcl)
 
 $(QUAD)/inputs.sha: $(QUAD_NETLIST) FORCE
@@ -93,7 +94,7 @@ $(QUAD_VIEWS) &: $(QUAD)/views.sha
 			flow/antenna_quad/views.tcl > /dev/null || { tail -20 $(QUAD)/views_$$corner.log; exit 1; }; \
 	done
 
-TOP_SHARED = $(LAYOUT_COMMON) flow/riverbed_cpc/setup.tcl flow/riverbed_cpc/settings.tcl $(TOP_SDC) $(QUAD_VIEWS)
+TOP_SHARED = $(LAYOUT_COMMON) $(LAYOUT_HOOKS) flow/riverbed_cpc/setup.tcl flow/riverbed_cpc/settings.tcl $(TOP_SDC) $(QUAD_VIEWS)
 TOP_PLACE_SCRIPTS := $(addprefix flow/riverbed_cpc/,floorplan.tcl pdn.tcl place.tcl)
 
 $(TOP)/inputs.sha: $(TOP_NETLIST) $(QUAD_VIEWS) FORCE
