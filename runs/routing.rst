@@ -7,8 +7,10 @@ fast one (fast_1p32V_m40C) in the same session. Slack after routing is read
 on extracted wires with the kit's nominal rules scaled by 1.12 at the slow
 corner and by 0.88 at the fast one, which is the spread that sign-off puts
 on them. Every stage saves its database, and a rerun starts from the first
-stage whose inputs changed in content. The tools of each step are named in
-``tools/README.rst``.
+stage whose inputs changed in content. The tools of each step are named in the
+Tools document. The figures below are those of the netlists with 10
+derotator stages; the runs that decided the flow were made on the earlier
+netlists with 12, and each is listed in Layout runs.
 
 Partition
 ---------
@@ -22,7 +24,7 @@ The tree is built from the ``clk`` pin with ``sg13g2_buf_4`` to
 datapath stays as synthesized. The three SRAM clock pins are taken off the
 clock before the tree is built, since the tree builder would otherwise put
 them on a macro tree of their own, and each is hung on the nearest leaf net
-of the ungated tree that has room for a ninth sink, leaves of its capture
+of the ungated tree that has room for one more sink, leaves of its capture
 registers counting at half their distance.
 
 .. list-table::
@@ -31,37 +33,38 @@ registers counting at half their distance.
    * - Figure
      - Value
    * - clock buffers
-     - 855, 604 of them at the leaves, 18 to 19 levels
+     - 789, 570 of them at the leaves, 16 to 17 levels
    * - tree latency (slow, nominal wires)
-     - 2.498 to 2.532 ns, skew 34 ps
+     - 2.201 to 2.242 ns, skew 41 ps
    * - routed latency at the clock pins (slow, derates included)
-     - 2.218 to 2.553 ns
+     - 1.932 to 2.264 ns
    * - SRAM clock pins against the registers' mean, routed
-     - +0.018 to +0.056 ns (slow), -0.001 to +0.013 ns (fast)
-   * - hold buffers (tree and global route stages)
-     - 468 cells, 5,044 um2, 1.2% of the cell area
+     - +0.045 to +0.093 ns (slow), +0.008 to +0.029 ns (fast)
+   * - insertion in the slow Liberty view, sharp edge
+     - 2.03 ns (``min_clock_tree_path``) to 2.16 ns (``max_clock_tree_path``)
+   * - hold buffers (tree and global route)
+     - 447 cells, 4,821 um2, 1.2% of the cell area
 
 The first run repaired hold with a margin of 0.1 ns. After routing, fast
 hold fell to +0.023 ns, the worst end being a scan data pin
 (``u_predictor.prefetch[26]/SCD``), so the margin was raised to 0.15 ns at
-the tree and the global route. Routed fast hold is now +0.103 ns. A routed
-repair in that first run was taken back by the tool (DPL-0002, a gap of two
-sites beside a decap cell), so the ECO stage now repairs in place on the
-extracted corners and routes only the nets that changed.
+the tree and the global route. A routed repair in that run was taken back by
+the tool (DPL-0002, a gap of two sites beside a decap cell), so the ECO stage
+repairs in place on the extracted corners, in rounds, and routes only the
+nets that changed.
 
 The first sign-off of that layout failed ``electrical`` on 102 ports with no
 buffer at their pins (``aid_in_term[0]`` and 101 more), since every port is
 registered next to its pin. ``buffer_ports`` now puts a buffer on each
-switching port before the tree (172 inputs, 108 outputs), and
-``electrical`` passes.
+switching port before the tree, and ``electrical`` passes.
 
 Routing
 ~~~~~~~
 
 Signals use Metal2 to Metal5 with global-route adjustments of 0.65, 0.5,
-0.15 and 0.15 on Metal2 to Metal5. The global route ends with 4 gcell
+0.15 and 0.15 on Metal2 to Metal5. The global route ends with 14 gcell
 edges over the adjusted capacity, all with free tracks, so no overflow.
-587 decap cells (20 pF) go in ahead of detailed routing, and fill cells
+573 decap cells (20 pF) go in ahead of detailed routing, and fill cells
 after it, without decap.
 
 .. list-table::
@@ -72,26 +75,24 @@ after it, without decap.
      - Hold slow (ns)
      - Hold fast (ns)
    * - clock tree (placement wires)
-     - +0.492
-     - +0.357
+     - +0.491
+     - +0.350
      - +0.150
    * - global route
-     - +0.831
-     - +0.338
+     - +1.023
+     - +0.368
      - +0.150
    * - routed and extracted
-     - +0.730
-     - +0.303
-     - +0.103
+     - +0.850
+     - +0.352
+     - +0.112
 
-Detailed routing ends with no marker, no antenna violation (25 nets took
-jumpers) and no wiring fault, in 1.2 s. The routed partition has 899,683 um
-of signal wire and 161,458 vias, a cell area of 417,651 um2 and a
-utilization of 53.3%. Its views are written from the routed database, each
+Detailed routing takes 1.6 s and ends with no marker, no antenna violation
+(20 nets took jumpers) and no wiring fault. The routed partition has
+886,012 um of signal wire and 158,677 vias, a cell area of 410,426 um2 and a
+utilization of 52.7%. Its views are written from the routed database, each
 corner in a session of its own, with the extracted parasitics of that
-corner and without the ``set_driving_cell`` lines. The slow Liberty view gives a
-clock insertion of 2.34 to 2.43 ns (``min_clock_tree_path`` and
-``max_clock_tree_path``) at a sharp clock edge.
+corner and without the ``set_driving_cell`` lines.
 
 Top
 ---
@@ -102,9 +103,9 @@ Clock tree
 The ``clk`` tree runs from the south-edge pin to the four partition clock
 pins, the two SRAMs and the strip's registers. The tree builder balances
 each partition pin by the insertion that the partition's Liberty view
-gives, so the partition pins are reached at about 1.44 ns and the strip's
-registers at about 3.9 ns. It has 911 buffers. The ``hclk`` tree has 92
-buffers, a latency of 1.77 ns and 15 ps of skew.
+gives, so the partition pins are reached at about 1.67 ns and the strip's
+registers at about 3.9 ns. It has 929 buffers. The ``hclk`` tree has 98
+buffers, a latency of 1.83 to 1.86 ns and 27 ps of skew.
 
 Every switching port gets a buffer before the tree. The 136 sample ports
 lie on the north edge, 20 um above the partitions, where the halo of the
@@ -117,7 +118,7 @@ reset tree of the AHB slave it missed its 12 ns bound by 1.33 ns.
 
 Read flat over both levels (``make flat-timing``, both netlists and all five
 SPEF files), every register and SRAM clock pin lies within the bounds of the
-plan, and flat setup and hold are met (worst hold +0.103 ns):
+plan, and flat setup and hold are met (worst hold +0.045 ns):
 
 .. list-table::
    :header-rows: 1
@@ -128,15 +129,15 @@ plan, and flat setup and hold are met (worst hold +0.103 ns):
      - Latest (ns)
      - Spread (ns)
    * - slow
-     - 18,195
-     - 3.832
-     - 4.084
-     - 0.252
+     - 18,091
+     - 3.797
+     - 4.149
+     - 0.352
    * - fast
-     - 18,195
-     - 1.610
-     - 1.686
-     - 0.076
+     - 18,091
+     - 1.593
+     - 1.705
+     - 0.112
 
 Routing
 ~~~~~~~
@@ -159,9 +160,20 @@ follow the antenna repair, each timed on its own reroute. After routing,
 the configuration broadcast to ``u_quad0`` and the read-data mux from the
 four partitions (``u_config_engine.read_data[0]``) lost up to 0.75 ns
 against the global route, because their wires of over 2 mm are read with
-the slow corner's 12% more capacitance. The global route now aims at
-0.3 ns in hand, and the ECO stage repairs in rounds on the extracted
-corners until 0.05 ns is left.
+the slow corner's 12% more capacitance. The global route aims at 0.3 ns in
+hand, and the ECO stage repairs in rounds on the extracted corners.
+
+Sign-off then read one of these broadcasts 0.15 ns slower than the flow did:
+
+::
+
+    setup/func/slow_1p08V_125C: -0.040697 ns (at least 0),
+    u_config_engine.cfg_wdata[58]$_DFFE_PP0P_/Q to u_quad0/cfg_wdata[58]
+
+Its four inverters (``inv_1`` and ``inv_2``) each drove 150 to 320 fF with
+edges of 1.0 to 1.4 ns, where the two timers differ most. The repairs at
+global route and in the ECO now keep 60% of every slew limit in hand, and
+the ECO aims at 0.2 ns. That took 713 cells more and gave sign-off +0.127 ns.
 
 .. list-table::
    :header-rows: 1
@@ -171,37 +183,35 @@ corners until 0.05 ns is left.
      - Hold slow (ns)
      - Hold fast (ns)
    * - clock tree (placement wires)
-     - +0.255
-     - +0.254
+     - +0.231
+     - +0.361
      - +0.150
-   * - global route, first round
-     - -1.839
-     - +0.388
-     - +0.151
    * - global route, third round
-     - -0.439
-     - +0.388
-     - +0.151
+     - +0.231
+     - +0.443
+     - +0.153
    * - routed and extracted
-     - -0.578
-     - +0.342
-     - +0.065
-   * - ECO, one round (120 cells)
-     - +0.069
-     - +0.438
-     - +0.079
+     - -0.298
+     - +0.372
+     - +0.122
+   * - ECO, three rounds (713 cells)
+     - +0.201
+     - +0.433
+     - +0.146
+   * - sign-off
+     - +0.127
+     -
+     - +0.144
 
 Antenna protection of the partitions puts an ``sg13g2_antennanp`` beside
 each partition input pin and beside each gate that a partition output
 drives, 1,122 diodes in all. At first only pins within 40 um of a row got
 one, which left out the 560 south pins that face the corridor outside the
 register columns; those diodes now stand on the nearest rows below the
-corridor, within 120 um. The added load took the global route from
-+0.186 ns to -0.439 ns after its three rounds, which the ECO recovered.
-Detailed routing takes 83 s and ends with no marker, no antenna violation
-(322 nets took jumpers) and no wiring fault, with 3,617,447 um of signal
-wire and 197,877 vias. The top's own cells take 361,214 um2 and the hold
-buffers 9,348 um2 (2.6%).
+corridor, within 120 um. Detailed routing takes 121 s and ends with no
+marker, no antenna violation (358 nets took jumpers) and no wiring fault.
+The final top has 3,738,271 um of signal wire and 214,238 vias. Its own
+cells take 375,027 um2, and the hold buffers 12,260 um2 (3.3%).
 
 The GDS holds the partition's GDS in four places (two of them mirrored)
 with the kit's cell and SRAM layouts.
@@ -212,6 +222,7 @@ Open and unchecked
 * The partitions' pins have no antenna values in their abstract, so the
   router judges the top's nets into them without the gates behind them.
   The kit's antenna deck, in a copy that counts no driver joined only on a
-  higher metal, found no marker in the top's GDS (16 minutes). The copy is
-  made at run time from the kit's deck and is not part of the flow.
+  higher metal, found no marker in the top's GDS of the 12-stage netlist
+  (16 minutes); it was not run again on the final GDS. The copy is made at
+  run time from the kit's deck and is not part of the flow.
 * Metal fill was not added to either GDS.

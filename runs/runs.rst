@@ -1,7 +1,8 @@
 Layout runs
 ===========
 
-Each run below decided something; its record is in ``runs/routing.rst``.
+Each run below decided something; its record is in Clock tree and routing
+runs.
 Slack is at the slow corner for setup and at the fast corner for hold, on
 extracted wires once the layout is routed and on the global routes before
 that. Overflow counts gcell edges over their real capacity, and DRC the
@@ -32,7 +33,7 @@ overwritten by the runs after them.
      - 416,437
    * - Q2, hold margin 0.15 ns
      - partition
-     - GDS, sign-off
+     - GDS, sign-off (stopped by hand)
      - 0.000
      - 0.000
      - +0.066
@@ -41,13 +42,22 @@ overwritten by the runs after them.
      - 417,943
    * - Q3, port buffers
      - partition
-     - GDS, views, sign-off
+     - GDS, views, sign-off (ended without a report)
      - 0.000
      - 0.000
      - +0.103
      - 0
      - 0
      - 417,651
+   * - Q4, netlist with 10 derotator stages
+     - partition
+     - GDS, views, sign-off
+     - 0.000
+     - 0.000
+     - +0.112
+     - 0
+     - 0
+     - 410,426
    * - T1, density 0.6, adjustments 0.65 and 0.5
      - top
      - global route
@@ -104,10 +114,28 @@ overwritten by the runs after them.
      - 356,176
    * - T7, diodes at every partition input
      - top
-     - GDS, views, sign-off
+     - GDS, views
      - 0.000
      - 0.000
      - +0.079
      - 0
      - 0
      - 361,214
+   * - T8, netlists with 10 derotator stages
+     - top
+     - GDS, views, sign-off (-0.041 ns setup there)
+     - 0.000
+     - 0.000
+     - +0.145
+     - 0
+     - 0
+     - 361,748
+   * - T9, 60% of the slew limits kept in repair
+     - top
+     - GDS, views, sign-off (+0.127 ns setup there)
+     - 0.000
+     - 0.000
+     - +0.146
+     - 0
+     - 0
+     - 375,027

@@ -16,9 +16,9 @@ detailed_placement
 # tree on the registers alone, then the SRAMs beside their capture registers
 
 set sram_clocks [detach_macro_clocks $kit_srams $sram_clock_pin]
-clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
+build_clock_tree -root_buf $cts_root_buffer -buf_list $cts_buffers \
     -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
-    -distance_between_buffers $cts_buffer_distance -max_skew $cts_max_skew -no_gate_clones
+    -distance_between_buffers $cts_buffer_distance
 attach_macro_clocks $sram_clocks clk $cts_cluster_size
 global_connect
 detailed_placement

@@ -17,7 +17,7 @@ check_placement -verbose
 
 set violations [router_violations $results/final.check.rpt]
 set antennas [check_antennas]
-set opens [check_wiring]
+set opens [wiring_faults]
 puts "final: $violations violations, $antennas antenna violations, $opens wiring faults"
 report_utilization
 puts [format "final: cell area %.0f um2" [cell_area]]
@@ -30,7 +30,7 @@ stop_on_faults [list \
     "supplies" [check_supplies]]
 save_stage final
 write_sdc $results/final.sdc
-write_gds -tech $gds_tech -cells [kit_gds_files] -allow_empty $gds_allow_empty $results/final.gds
+write_layout_gds $gds_tech [kit_gds_files] $gds_allow_empty $results/final.gds
 
 # parasitics and timing of each corner
 

@@ -43,19 +43,3 @@ proc write_corner_spefs {rules spread stem} {
     return $written
 }
 
-# markers of the router's own checker, counted from its report
-
-proc router_violations {report} {
-    detailed_route -check_only -output_drc $report
-    set count 0
-    if {[file exists $report]} {
-        set input [open $report]
-        while {[gets $input line] >= 0} {
-            if {[string match "violation type*" $line]} {
-                incr count
-            }
-        }
-        close $input
-    }
-    return $count
-}

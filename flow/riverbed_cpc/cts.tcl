@@ -17,7 +17,7 @@ set partition_box [[[ord::get_db_block] findInst [lindex $partition_instances 0]
 add_rows_in [micron [$core xMin]] [expr {[micron [$partition_box yMax]] + $north_row_gap}] [micron [$core xMax]] \
     [micron [$core yMax]]
 set before_ports [inst_names]
-set_opt_config -keep_port_buffers 1
+keep_port_buffers
 buffer_ports -inputs -outputs
 remove_far_port_buffers $before_ports $port_buffer_reach
 feed_from_port hresetn $host_reset_sync_input
@@ -28,9 +28,9 @@ detailed_placement
 # then the SRAMs beside their capture registers
 
 set sram_clocks [detach_macro_clocks $kit_srams $sram_clock_pin]
-clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
+build_clock_tree -root_buf $cts_root_buffer -buf_list $cts_buffers \
     -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
-    -distance_between_buffers $cts_buffer_distance -max_skew $cts_max_skew -no_gate_clones
+    -distance_between_buffers $cts_buffer_distance
 attach_macro_clocks $sram_clocks clk $cts_cluster_size
 global_connect
 detailed_placement

@@ -27,7 +27,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     }
     set before [inst_names]
     global_route -start_incremental
-    repair_design
+    repair_design -slew_margin $slew_margin
     repair_timing -setup -setup_margin $routed_setup_margin
     repair_timing -hold -hold_margin $routed_hold_margin
     global_connect

@@ -17,7 +17,7 @@ check_placement -verbose
 
 set violations [router_violations $results/final.check.rpt]
 set antennas [check_antennas]
-set opens [check_wiring]
+set opens [wiring_faults]
 puts "final: $violations violations, $antennas antenna violations, $opens wiring faults"
 report_utilization
 puts [format "final: cell area %.0f um2" [cell_area]]
@@ -31,7 +31,7 @@ stop_on_faults [list \
 save_stage final
 write_sdc $results/final.sdc
 # the partition's own GDS stands for each of its four copies
-write_gds -tech $gds_tech -cells [concat [kit_gds_files] [list $views/final.gds]] -allow_empty $gds_allow_empty \
+write_layout_gds $gds_tech [concat [kit_gds_files] [list $views/final.gds]] $gds_allow_empty \
     $results/final.gds
 
 # parasitics and timing of each corner

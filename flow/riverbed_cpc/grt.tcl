@@ -28,7 +28,7 @@ report_worst_slack -min -digits 3
 # repair on the global routes
 
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $routing_setup_margin
 set before_hold [inst_names]
 repair_timing -hold -hold_margin $hold_margin
@@ -47,7 +47,7 @@ estimate_parasitics -global_routing
 for {set round 1} {$round <= $grt_rounds
         && ([worst_slack -max] < $routing_setup_margin || [worst_slack -min] < $hold_margin)} {incr round} {
     global_route -start_incremental
-    repair_design
+    repair_design -slew_margin $slew_margin
     repair_timing -setup -setup_margin $routing_setup_margin
     set before_hold [inst_names]
     repair_timing -hold -hold_margin $hold_margin

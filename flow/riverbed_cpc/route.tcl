@@ -25,7 +25,7 @@ detailed_route -output_drc $results/5_2_route.drc.rpt -bottom_routing_layer $bot
 
 set violations [router_violations $results/5_2_route.check.rpt]
 set antennas [check_antennas]
-set opens [check_wiring]
+set opens [wiring_faults]
 puts "route: $violations violations, $antennas antenna violations, $opens wiring faults"
 
 stop_on_faults [list \

@@ -93,8 +93,12 @@ set decap_cells {sg13g2_decap_8 0.037 sg13g2_decap_4 0.018}
 set decap_target 20.0
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set routed_hold_margin 0.05
-set routed_setup_margin 0.05
+# sign-off read the longest broadcast to u_quad0 0.15 ns slower than the flow's own extraction
+set routed_setup_margin 0.2
 set eco_rounds 3
+# the strip's broadcasts of over 2 mm left inverters with 1 to 1.4 ns edges, whose delay the flow and
+# sign-off read 0.3 ns apart, so repairs keep edges well inside the cells' limits
+set slew_margin 60
 # setup kept in hand at global route for the routed wires at maximum RC
 set grt_rounds 3
 set routing_setup_margin 0.3

@@ -3,6 +3,9 @@ source $flow_dir/../common/kit.tcl
 source $flow_dir/../common/stage.tcl
 source $flow_dir/../common/scan.tcl
 source $flow_dir/settings.tcl
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+    source $::env(LAYOUT_HOOKS)
+}
 
 set results $::env(LAYOUT_RESULTS)
 file mkdir $results
