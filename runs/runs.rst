@@ -1,8 +1,9 @@
-Layout runs
-===========
+Runs
+====
 
-Each run below decided something; its record is in Clock tree and routing
-runs.
+Each run below decided something. The synthesis runs are recorded in Trial
+synthesis, the placement runs in Placement runs, the layout runs in Clock
+tree and routing runs, and the mutant runs in Mutant runs.
 Slack is at the slow corner for setup and at the fast corner for hold, on
 extracted wires once the layout is routed and on the global routes before
 that. Overflow counts gcell edges over their real capacity, and DRC the
@@ -22,6 +23,51 @@ overwritten by the runs after them.
      - Overflow
      - DRC
      - Area (um2)
+   * - S1, trial synthesis, 12 derotator stages
+     - both
+     - netlist
+     - +0.33 / +0.13 (estimate)
+     -
+     -
+     -
+     -
+     - 580,511 / 381,333
+   * - S2, 10 derotator stages
+     - both
+     - netlist
+     - +0.33 / +0.01 (estimate)
+     -
+     -
+     -
+     -
+     - 574,553 / 381,378
+   * - P1, first placement
+     - partition
+     - placement
+     - 0.000
+     - 0.000
+     -
+     - 0.099 (placement)
+     -
+     - 395,601
+   * - P2, first placement
+     - top
+     - placement
+     - -4.754
+     - -4.854
+     -
+     - 0.099 (placement)
+     -
+     - 323,996
+   * - P3, scan bit 19 on hclk
+     - top
+     - placement
+     - 0.000
+     - 0.000
+     -
+     - 0.099 (placement)
+     -
+     - 326,182
    * - Q1, hold margin 0.1 ns
      - partition
      - GDS
@@ -139,3 +185,9 @@ overwritten by the runs after them.
      - 0
      - 0
      - 375,027
+
+The last rows are the hand-over layouts at commit ``c8d7163``. Rebuilt from
+a clean checkout, the partition's DEF and GDS are byte-identical to those of
+commit ``84156e2``, on which the whole sign-off run of the partition was
+started. The synthesis areas are the netlists' cell areas with their SRAMs
+left out; the layout areas are the placed or routed standard cells.
