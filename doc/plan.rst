@@ -875,7 +875,10 @@ The partition's core is sized from its netlist with every flip-flop counted
 as its scan twin. The standard cells take 382,996 um2 and the three SRAMs
 252,620 um2. With 8% more cells for the tree, repair and ties, and 53%
 utilization, the core is 1,258,424 um2, or 1067.04 x 1179.36 um at the
-planned aspect ratio, in a block of 1076.64 x 1186.92 um.
+planned aspect ratio, in a block of 1076.64 x 1186.92 um. This outline was
+derived at the first full pass and is now fixed, so that the top's floorplan
+and grid do not move with the netlist. With 10 derotator stages the routed
+partition fills 52.7% of it.
 
 The spectrum banks sit at the north corners with their pins facing south, and
 the 34 sample pins lie in the 234 um between them. The loop-state SRAM sits
