@@ -58,9 +58,12 @@ early: $(QUAD_PLACED_DEF) $(BUILD)/synth/riverbed_cpc/riverbed_cpc.v
 	exit $$status
 
 # the partition first, since the top's check of levels reads its report
-signoff: layout-final
-	signoff run -j 8 signoff/antenna_quad.toml
-	signoff run -j 8 signoff/riverbed_cpc.toml
+signoff: layout-final views
+	status=0; \
+	signoff run -j 8 signoff/antenna_quad.toml || status=1; \
+	signoff run -j 8 signoff/riverbed_cpc.toml || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 # hand-off views of both levels: GDS, LEF, Liberty of each corner, netlist, SPEF of each corner, SDC
 views: $(QUAD_FINAL_VIEWS) $(QUAD_VIEWS) $(TOP_FINAL_VIEWS) $(TOP_VIEWS)

@@ -28,7 +28,7 @@ Findings
      - serious
      - Gains and enables are shadowed at each start. Table accesses run only
        outside the top window and are used from the next symbol.
-     - bench run ``table_writes``
+     - bench run ``tables``
    * - R2
      - Partitions released from reset a cycle apart, or one lost start
        strobe, leave one partition a symbol behind the others for good.
@@ -86,7 +86,7 @@ Findings
      - medium
      - Two holding registers. A high-half write commits the word, a low-half
        read captures it. Sub-word accesses get ERROR.
-     - bench run ``table_writes``
+     - bench run ``tables``
    * - R9
      - The combiner takes two phases a cycle while partitions send four, and
        falls behind every track.
@@ -100,7 +100,7 @@ Findings
        subband 0 a symbol late.
      - medium
      - Subband 0 is loaded after each start into a double-buffered set.
-     - bench run ``table_writes``
+     - bench run ``tables``
    * - R11
      - The carried loop state (about 24 words) was not counted.
      - medium
@@ -120,7 +120,7 @@ Findings
      - minor
      - Valid registers run on the ungated clock. Data registers are enabled
        by the previous stage's valid.
-     - bench run ``snapshot``
+     - the snapshot check of every bench run
    * - R14
      - A counter of samples refused during reset is itself held in reset.
      - minor
@@ -136,7 +136,7 @@ Findings
        between windows.
      - minor
      - Configuration and SRAM access paths run on the ungated clock.
-     - bench run ``table_writes``
+     - bench run ``tables``
    * - C1
      - A dropped symbol leaves every oscillator one symbol behind, so a
        locked track at 0.1 cycle per symbol shows 36 degrees of error on all
@@ -158,7 +158,7 @@ Findings
      - serious
      - A track enable per track, shadowed at each start. A disabled track
        is not written, gives no report and adds nothing.
-     - bench run ``enables``
+     - bench run ``enable``
    * - C4
      - An asynchronous core reset that clears SRAM address and enable
        registers inside the macro's hold window can disturb another word.

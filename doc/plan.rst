@@ -250,7 +250,7 @@ Cycle table of a symbol
      - Cycles
    * - last sample accepted to start register (port, bank write, full flag,
        sequencer, start)
-     - 6
+     - 5
    * - start to first spectrum read
      - 4
    * - 512 spectrum reads
@@ -264,7 +264,7 @@ Cycle table of a symbol
    * - combiner, report queue and report port
      - 14
    * - total, against 800
-     - about 578
+     - about 578 (572 measured by the testbench)
 
 The figure ``symbol_cycles`` is measured at the ports, from the cycle in
 which the last sample of a symbol is accepted on the last of the four sample
