@@ -226,3 +226,39 @@ Open and unchecked
   (16 minutes); it was not run again on the final GDS. The copy is made at
   run time from the kit's deck and is not part of the flow.
 * Metal fill was not added to either GDS.
+
+Sign-off antenna check of the top
+---------------------------------
+
+A partial sign-off run of commit ``c8d7163`` (``--only design, size,
+structure, timing, placement, macros, grid, antenna``) passed every group
+but ``antenna``, which found one net over its limit::
+
+    fail nets: 1 nets break an antenna rule: net11979 on Metal4 at
+    u_quad3/cfg_wdata[13] (ratio 204.16, at most 200.00)
+
+The report shows the Metal4 run attached to the partition pin charged with
+no diode, while the same net reaches the top's diode beside the pin only on
+Metal5 (required ratio 14136 there). The partition's abstract carries no
+diode area, so the router's own check sees nothing on this net. A second
+run, T10, raised the repair margin from 10% to 30%; the router then found
+126 violations at global route, inserted 2 diodes, and the same net came out
+at 223.57, so the change was not kept. The fix is a jumper to Metal5 next to
+the pin, or a diode joined below Metal4, as an ECO on the routed top; it is
+listed in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Repair margin
+     - Antenna (worst net)
+     - Setup / hold in sign-off (ns)
+   * - T9
+     - 10%
+     - 204.16
+     - +0.127 / +0.144
+   * - T10
+     - 30%
+     - 223.57
+     - +0.139 / +0.146

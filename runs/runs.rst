@@ -185,6 +185,15 @@ overwritten by the runs after them.
      - 0
      - 0
      - 375,027
+   * - T10, antenna repair margin 30% (not kept)
+     - top
+     - GDS, partial sign-off (antenna 223.57 against 200)
+     - 0.000
+     - 0.000
+     - +0.146
+     - 0
+     - 0
+     - 374,380
 
 The last rows are the hand-over layouts at commit ``c8d7163``. Rebuilt from
 a clean checkout, the partition's DEF and GDS are byte-identical to those of
