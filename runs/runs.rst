@@ -195,7 +195,7 @@ overwritten by the runs after them.
      - 0
      - 374,380
 
-The last rows are the hand-over layouts at commit ``c8d7163``. Rebuilt from
+Q4 and T9 are the hand-over layouts at commit ``c8d7163``. Rebuilt from
 a clean checkout, the partition's DEF and GDS are byte-identical to those of
 commit ``84156e2``, on which the whole sign-off run of the partition was
 started. The synthesis areas are the netlists' cell areas with their SRAMs
