@@ -239,13 +239,15 @@ but ``antenna``, which found one net over its limit::
 
 The report shows the Metal4 run attached to the partition pin charged with
 no diode, while the same net reaches the top's diode beside the pin only on
-Metal5 (required ratio 14136 there). The partition's abstract carries no
-diode area, so the router's own check sees nothing on this net. A second
+Metal5 (required ratio 14136 there). The partition's abstract gives the pin
+its gate area (0.1092 um2) only on Metal5, since the partition's own route
+climbs to Metal5 before it reaches the port buffer, so nothing protects the
+Metal4 wire until Metal5 is drawn. A second
 run, T10, raised the repair margin from 10% to 30%; the router then found
 126 violations at global route, inserted 2 diodes, and the same net came out
-at 223.57, so the change was not kept. The fix is a jumper to Metal5 next to
-the pin, or a diode joined below Metal4, as an ECO on the routed top; it is
-listed in ``signoff/pending``.
+at 223.57, so the change was not kept. The fix is to join the top's diode
+below Metal4 next to the pin, or to keep the partition's pin route under
+Metal5; it is listed in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
