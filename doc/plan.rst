@@ -989,3 +989,35 @@ Margins
      - sum of four 18-bit values times a 12-bit gain in one carry-save tree
      - 0.05 ns at synthesis, +0.79 ns for the top's worst path after
        placement
+
+Clock trees
+-----------
+
+The partition builds its tree from its ``clk`` pin with ``sg13g2_buf_4`` to
+``sg13g2_buf_16``, leaf clusters of at most 8 sinks (the Liberty fanout
+limit) and a skew bound of 150 ps. The datapath's clock gate stays as
+synthesized. The three SRAM clock pins are taken off the clock before the
+tree is built, since the tree builder would otherwise give them a macro tree
+of their own, and each is hung on the nearest leaf of the ungated tree, so
+that an SRAM is clocked with its capture registers and the 1.1 ns read
+margin is not spent on skew.
+
+The top's ``clk`` tree runs from the south-edge pin to the four partition
+clock pins, the two SRAMs, the snapshot columns and the strip's registers.
+Each partition pin is balanced by the insertion that the partition's timing
+view gives, so the partition pins are reached about 1.9 ns after the root
+and every flip-flop and SRAM clock pin, measured flat, lies within the
+0.7 ns bound at both corners. The ``hclk`` tree serves the AHB slave and its
+side of the crossing. Port budgets count from the mean clock arrival at the
+port registers, which the balance keeps close together.
+
+Power grid
+----------
+
+The partition's grid has Metal1 rails, Metal5 straps across the SRAMs'
+Metal4 supply pins, and TopMetal1 straps, which are its supply pins. The top
+carries power on TopMetal2 across the die, joins the partitions' TopMetal1
+pins by a macro grid, and has its own TopMetal1 straps down to the strip's
+rails. The strip's TopMetal1 straps stand clear of the channel pairs. The
+static drop limit of 3% per rail is shared as 2.0% inside a partition and
+1.0% at the top, since the two drops add.
