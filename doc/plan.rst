@@ -1018,6 +1018,6 @@ The partition's grid has Metal1 rails, Metal5 straps across the SRAMs'
 Metal4 supply pins, and TopMetal1 straps, which are its supply pins. The top
 carries power on TopMetal2 across the die, joins the partitions' TopMetal1
 pins by a macro grid, and has its own TopMetal1 straps down to the strip's
-rails. The strip's TopMetal1 straps stand clear of the channel pairs. The
+rails, with a pair of TopMetal1 straps in each partition channel. The
 static drop limit of 3% per rail is shared as 2.0% inside a partition and
 1.0% at the top, since the two drops add.
