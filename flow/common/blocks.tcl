@@ -15,15 +15,30 @@ proc near_rows {x y reach} {
     return 0
 }
 
-proc add_diode {master net x y index} {
+proc add_diode {master net x y} {
     set block [ord::get_db_block]
-    set diode [odb::dbInst_create $block $master "block_diode_$index"]
+    while {[$block findInst "block_diode_[incr ::block_diode_index]"] ne "NULL"} {}
+    set diode [odb::dbInst_create $block $master "block_diode_$::block_diode_index"]
     [$diode findITerm A] connect $net
     $diode setLocation $x $y
     $diode setPlacementStatus PLACED
 }
 
-proc protect_block_pins {block_master diode reach} {
+proc has_diode {net master} {
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getInst] getMaster] eq $master} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# with bare set, only nets that have no diode now get one: a repair that buffers a net leaves its
+# diode on the driver's side, and the partition pin's side bare
+
+set ::block_diode_index 0
+
+proc protect_block_pins {block_master diode reach {bare 0}} {
     set master [[ord::get_db] findMaster $diode]
     set index 0
     set skipped 0
@@ -36,12 +51,16 @@ proc protect_block_pins {block_master diode reach} {
             if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
                 continue
             }
+            if {$bare && [has_diode $net $master]} {
+                continue
+            }
             if {[$iterm isInputSignal]} {
                 set box [$iterm getBBox]
                 set x [expr {([$box xMin] + [$box xMax]) / 2}]
                 set y [expr {([$box yMin] + [$box yMax]) / 2}]
                 if {[near_rows $x $y $reach]} {
-                    add_diode $master $net $x $y [incr index]
+                    add_diode $master $net $x $y
+                    incr index
                 } else {
                     incr skipped
                 }
@@ -49,13 +68,15 @@ proc protect_block_pins {block_master diode reach} {
                 foreach load [$net getITerms] {
                     if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
                         lassign [inst_centre [$load getInst]] x y
-                        add_diode $master $net $x $y [incr index]
+                        add_diode $master $net $x $y
+                        incr index
                     }
                 }
             }
         }
     }
-    puts "antenna: $index diodes beside the pins of $block_master, $skipped input pins far from rows"
+    set which [expr {$bare ? "bare nets at" : "pins of"}]
+    puts "antenna: $index diodes beside the $which $block_master, $skipped input pins far from rows"
     return $index
 }
 

@@ -2,6 +2,7 @@ set corners {slow fast}
 source [file dirname [file normalize [info script]]]/setup.tcl
 source $flow_dir/../common/clock.tcl
 source $flow_dir/../common/final.tcl
+source $flow_dir/../common/blocks.tcl
 
 load_design $design 5_2_route
 set ::clock_tree_built 1
@@ -22,14 +23,19 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         read_spef -corner $corner [dict get $spefs $corner]
     }
     report_corner_slacks "eco round $round" $corners
-    if {[worst_slack -max] >= $routed_setup_margin && [worst_slack -min] >= $routed_hold_margin} {
+    # slew and load are judged on the extracted wires too, since a reroute can push a net over
+    set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    puts "eco round $round: $electrical pins over a slew or capacitance limit"
+    if {[worst_slack -max] >= $routed_setup_margin && [worst_slack -min] >= $routed_hold_margin
+            && $electrical == 0} {
         break
     }
     set before [inst_names]
     global_route -start_incremental
-    repair_design -slew_margin $slew_margin
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
     repair_timing -setup -setup_margin $routed_setup_margin
     repair_timing -hold -hold_margin $routed_hold_margin
+    protect_block_pins $partition $antenna_diode $pin_diode_reach 1
     global_connect
     detailed_placement
     global_route -end_incremental

@@ -28,11 +28,12 @@ report_worst_slack -min -digits 3
 # repair on the global routes
 
 global_route -start_incremental
-repair_design -slew_margin $slew_margin
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $routing_setup_margin
 set before_hold [inst_names]
 repair_timing -hold -hold_margin $hold_margin
 lassign [added_area $before_hold] hold_count hold_area
+protect_block_pins $partition $antenna_diode $pin_diode_reach 1
 global_connect
 detailed_placement
 global_route -end_incremental
@@ -47,13 +48,14 @@ estimate_parasitics -global_routing
 for {set round 1} {$round <= $grt_rounds
         && ([worst_slack -max] < $routing_setup_margin || [worst_slack -min] < $hold_margin)} {incr round} {
     global_route -start_incremental
-    repair_design -slew_margin $slew_margin
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
     repair_timing -setup -setup_margin $routing_setup_margin
     set before_hold [inst_names]
     repair_timing -hold -hold_margin $hold_margin
     lassign [added_area $before_hold] late_count late_area
     set hold_count [expr {$hold_count + $late_count}]
     set hold_area [expr {$hold_area + $late_area}]
+    protect_block_pins $partition $antenna_diode $pin_diode_reach 1
     global_connect
     detailed_placement
     global_route -end_incremental

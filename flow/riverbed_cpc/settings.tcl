@@ -99,6 +99,8 @@ set eco_rounds 3
 # the strip's broadcasts of over 2 mm left inverters with 1 to 1.4 ns edges, whose delay the flow and
 # sign-off read 0.3 ns apart, so repairs keep edges well inside the cells' limits
 set slew_margin 60
+# share of each capacitance limit kept in hand, since sign-off reads the slow corner with 12% more wire capacitance
+set cap_margin 20
 # setup kept in hand at global route for the routed wires at maximum RC
 set grt_rounds 3
 set routing_setup_margin 0.3
