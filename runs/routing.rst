@@ -247,7 +247,26 @@ run, T10, raised the repair margin from 10% to 30%; the router then found
 126 violations at global route, inserted 2 diodes, and the same net came out
 at 223.57, so the change was not kept. The fix is to join the top's diode
 below Metal4 next to the pin, or to keep the partition's pin route under
-Metal5; it is listed in ``signoff/pending``.
+Metal5.
+
+The net in T9 had no diode at all: its pins were the repair buffer
+``load_slew13030``, ``u_quad3/cfg_wdata[13]`` and ``rebuffer1171``. The
+diode put beside the pin before global routing had stayed on the driver's
+side of the buffer that repair inserted, and 55 of the 696 partition input
+nets had lost theirs in the same way. The flow's own ``check_antennas``
+gives the net no Metal4 figure at the partition pin (it charges the pin only
+on Metal5, where the abstract puts its gate area) and so passed it, while
+sign-off's reads 204.16 on Metal4; both were run on the same DEF.
+
+In T11 each repair round at global route and in the ECO puts a diode beside
+every partition pin whose net has none (79 and 1 at global route, 66 in the
+ECO of T12). The antenna check passed, but the reroute of the first ECO
+round left ``u_report_queue.u_fifo.u_macro/A_DOUT[6]`` at 64.05 fF against
+its limit of 64 fF, and the second round was skipped because timing was met.
+In T12 the ECO also goes on while any pin is over a slew or capacitance
+limit on the extracted wires, and every repair keeps 20% of each
+capacitance limit in hand. Sign-off's antenna check and timing group then
+pass (``--only antenna,timing`` on commit ``851114c``).
 
 .. list-table::
    :header-rows: 1
@@ -264,3 +283,11 @@ Metal5; it is listed in ``signoff/pending``.
      - 30%
      - 223.57
      - +0.139 / +0.146
+   * - T11
+     - 10%, diodes put back
+     - passed
+     - +0.129 / +0.139 (capacitance 64.05 fF against 64)
+   * - T12
+     - 10%, diodes put back, load repair in the ECO
+     - passed
+     - +0.117 / +0.144

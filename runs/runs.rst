@@ -194,6 +194,27 @@ overwritten by the runs after them.
      - 0
      - 0
      - 374,380
+   * - T11, diodes put back on partition pin nets after each repair
+     - top
+     - GDS, views, partial sign-off (antenna passed; one SRAM output at
+       64.05 fF against 64)
+     - 0.000
+     - 0.000
+     - +0.137
+     - 0
+     - 0
+     - not recorded (log overwritten by T12)
+   * - T12, ECO stops only with no slew or load miss, 20% of each load
+       limit kept
+     - top
+     - GDS, views, partial sign-off (antenna and timing group passed,
+       setup +0.117 ns, hold +0.144 ns)
+     - 0.000
+     - 0.000
+     - +0.148
+     - 0
+     - 0
+     - 375,287
 
 Q4 and T9 are the hand-over layouts at commit ``c8d7163``. Rebuilt from
 a clean checkout, the partition's DEF and GDS are byte-identical to those of
