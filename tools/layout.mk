@@ -16,6 +16,7 @@ QUAD_PLACED_DEF := $(QUAD)/3_global.def
 QUAD_PLACED_NETLIST := $(QUAD)/3_global.v
 
 LAYOUT_HOOKS := tools/layout_hooks.tcl
+LAYOUT_HOOK_FILES := $(LAYOUT_HOOKS) tools/merge_cell_gds.py
 QUAD_ENV = LAYOUT_HOOKS=$(abspath $(LAYOUT_HOOKS)) LAYOUT_RESULTS=$(abspath $(QUAD)) LAYOUT_NETLIST=$(abspath $(QUAD_NETLIST)) LAYOUT_SDC=$(abspath $(QUAD_SDC))
 TOP_ENV = LAYOUT_HOOKS=$(abspath $(LAYOUT_HOOKS)) LAYOUT_RESULTS=$(abspath $(TOP)) LAYOUT_NETLIST=$(abspath $(TOP_NETLIST)) LAYOUT_SDC=$(abspath $(TOP_SDC)) \
 	LAYOUT_PARTITION_VIEWS=$(abspath $(QUAD))
@@ -52,7 +53,7 @@ endef
 
 # one session a stage, rerun when the hash of what it reads changes
 
-QUAD_SHARED = $(LAYOUT_COMMON) $(LAYOUT_HOOKS) flow/antenna_quad/setup.tcl flow/antenna_quad/settings.tcl $(QUAD_SDC)
+QUAD_SHARED = $(LAYOUT_COMMON) $(LAYOUT_HOOK_FILES) flow/antenna_quad/setup.tcl flow/antenna_quad/settings.tcl $(QUAD_SDC)
 QUAD_PLACE_SCRIPTS := $(addprefix flow/antenna_quad/,floorplan.tcl pdn.tcl place.tcl)
 
 $(QUAD)/inputs.sha: $(QUAD_NETLIST) FORCE
@@ -94,7 +95,7 @@ $(QUAD_VIEWS) &: $(QUAD)/views.sha
 			flow/antenna_quad/views.tcl > /dev/null || { tail -20 $(QUAD)/views_$$corner.log; exit 1; }; \
 	done
 
-TOP_SHARED = $(LAYOUT_COMMON) $(LAYOUT_HOOKS) flow/riverbed_cpc/setup.tcl flow/riverbed_cpc/settings.tcl $(TOP_SDC) $(QUAD_VIEWS)
+TOP_SHARED = $(LAYOUT_COMMON) $(LAYOUT_HOOK_FILES) flow/riverbed_cpc/setup.tcl flow/riverbed_cpc/settings.tcl $(TOP_SDC) $(QUAD_VIEWS)
 TOP_PLACE_SCRIPTS := $(addprefix flow/riverbed_cpc/,floorplan.tcl pdn.tcl place.tcl)
 
 $(TOP)/inputs.sha: $(TOP_NETLIST) $(QUAD_VIEWS) FORCE

@@ -29,6 +29,13 @@ proc wiring_faults {} {
     return [check_wiring]
 }
 
+# write_gds adds a cell to any cell of the same name read from an earlier file, which drew the
+# SRAMs' shared subcells once for each SRAM view; the cell files are merged first, each name once
+set ::layout_hooks_dir [file dirname [file normalize [info script]]]
+
 proc write_layout_gds {tech cells allow_empty path} {
-    write_gds -tech $tech -cells $cells -allow_empty $allow_empty $path
+    set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
+    set merged [file rootname $path]_cells.gds
+    puts [exec $python $::layout_hooks_dir/merge_cell_gds.py $merged {*}$cells 2>@1]
+    write_gds -tech $tech -cells [list $merged] -allow_empty $allow_empty $path
 }
