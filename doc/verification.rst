@@ -124,10 +124,15 @@ Known weaknesses
 ----------------
 
 * The RTL's assertions (the recursion bound in the partition and the
-  lockstep checks at the top) hold only after the first reset. From a random
-  start they can fire in the first two cycles, before the reset pipeline,
-  which has no asynchronous clear, has passed the reset: 9 of 12 seeds did.
-  The ``resets`` run from a random start uses a seed that passes.
+  lockstep and ordering checks at the top) are checked only once a reset has
+  been seen, by a flag that starts at 0 and that only the assertions read
+  (synthesis drops it; both netlists are unchanged). Before that flag they
+  fired from random starts: 9 of 12 seeds of the ``resets`` run, and every
+  gate-level run of the top's whole sign-off run on commit ``c5dde66`` from
+  two of its three random starts and from all ones, at the partition's
+  recursion-bound check. With the flag, the ``resets`` run passes from
+  seeds 1 to 12. Nothing is checked by these assertions before the first
+  reset.
 * The IR-drop sum uses the typical corner with default switching activity
   and estimated wires, not the workload's activity.
 * Skew is measured as the spread of late arrivals, without the spread

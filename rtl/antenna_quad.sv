@@ -272,8 +272,18 @@ module antenna_quad #(
     );
 
     // the error of (t, a) is loaded on edge k and its loop-state write lands on edge k + 8,
-    // so the sampled values are 7 edges apart
-    assert property (@(posedge clk)
+    // so the sampled values are 7 edges apart; checked only once a reset has been seen, since
+    // before it the sampled history is the random start state, and a reset lasts longer than
+    // the 7 edges looked back
+    logic reset_seen = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
+    assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
         window_write |-> $past(error_valid, 7) && state_address == $past(error_address, 7));
 
     // scan chains are stitched after placement

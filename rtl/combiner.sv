@@ -240,9 +240,18 @@ module combiner (
 
     assign window_done = finish_count == 5'd1;
 
+    // checked only once a reset has been seen: before it the state is the random start's
+    logic reset_seen = 1'b0;
+
+    always_ff @(posedge window_clk) begin
+        if (!reset_n) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
     // the partitions run in lockstep
     always_ff @(posedge window_clk) begin
-        if (reset_n) begin
+        if (reset_n && reset_seen) begin
             assert (phase_valid == 4'b0000 || phase_valid == 4'b1111);
         end
     end

@@ -83,9 +83,18 @@ module cross_aiding (
         end
     end
 
+    // checked only once a reset has been seen: before it the state is the random start's
+    logic reset_seen = 1'b0;
+
+    always_ff @(posedge window_clk) begin
+        if (!reset_n) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
     // the partitions run in lockstep
     always_ff @(posedge window_clk) begin
-        if (reset_n) begin
+        if (reset_n && reset_seen) begin
             assert (aid_valid == 4'b0000 || aid_valid == 4'b1111);
         end
     end

@@ -145,9 +145,18 @@ module report_queue (
         end
     end
 
+    // checked only once a reset has been seen: before it the state is the random start's
+    logic reset_seen = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
     // a read never overtakes a word still waiting in the capture register
     always_ff @(posedge clk) begin
-        if (reset_n) begin
+        if (reset_n && reset_seen) begin
             assert (!(read_done && capture_full && !move));
         end
     end
