@@ -1021,3 +1021,24 @@ pins by a macro grid, and has its own TopMetal1 straps down to the strip's
 rails, with a pair of TopMetal1 straps in each partition channel. The
 static drop limit of 3% per rail is shared as 2.0% inside a partition and
 1.0% at the top, since the two drops add.
+
+RTL freeze
+----------
+
+The RTL of both levels is ready to freeze at commit ``8bb8493``. The last
+change to the logic was ``DEROTATOR_STAGES`` = 10 at commit ``5794214``;
+commit ``8bb8493`` changed only when the assertions start to check, and
+both synthesized netlists are byte-identical to those of ``5794214``. The
+whole sign-off runs of both levels on commit ``8bb8493`` (runs/signoff.rst)
+judged this RTL: bench, gate-level simulation, mutants, coverage,
+equivalence and the match of the final netlist with the RTL.
+
+Derived outline
+~~~~~~~~~~~~~~~
+
+From the routed partition (``make own-checks``, commit ``8bb8493``): cells
+410,426 um2 and SRAMs 252,620 um2 in a core of 1,258,424 um2 give 52.7%
+utilization against the 53% target, so the outline derived at the first
+full pass stands: partition core 1067.04 x 1179.36 um in a block of
+1076.64 x 1186.92 um, channels of 19.68 to 20.16 um between the
+partitions, a south strip 287.28 um tall and a die of 4376.16 x 1512.00 um.

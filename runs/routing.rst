@@ -214,17 +214,21 @@ The final top has 3,738,271 um of signal wire and 214,238 vias. Its own
 cells take 375,027 um2, and the hold buffers 12,260 um2 (3.3%).
 
 The GDS holds the partition's GDS in four places (two of them mirrored)
-with the kit's cell and SRAM layouts.
+with the kit's cell and SRAM layouts. Up to commit ``c14abe8`` the SRAMs'
+shared subcells were drawn once for each SRAM view that holds them, and
+multiplied at each level of their arrays; runs/signoff.rst gives the cause
+and the fix.
 
 Open and unchecked
 ------------------
 
 * The partitions' pins have no antenna values in their abstract, so the
   router judges the top's nets into them without the gates behind them.
-  The kit's antenna deck, in a copy that counts no driver joined only on a
-  higher metal, found no marker in the top's GDS of the 12-stage netlist
-  (16 minutes); it was not run again on the final GDS. The copy is made at
-  run time from the kit's deck and is not part of the flow.
+  The kit's antenna deck, in a copy made at run time that counts no driver
+  joined only on a higher metal (the copy is not part of the flow), found
+  no marker in the top's GDS of commit ``c5dde66`` (the same routed layout
+  as ``8bb8493``) in 11 minutes. Its log ends at the last rule, Ant.i, and
+  its report lists every rule with no item.
 * Metal fill was not added to either GDS.
 
 Sign-off antenna check of the top

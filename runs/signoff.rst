@@ -2,8 +2,7 @@ Sign-off runs
 =============
 
 Every run of the sign-off command in this pass, partial ones and those that
-did not end included. ``runs/signoff.csv`` holds the figures of the whole
-runs made with ``--record``.
+did not end included, with the commit of each.
 
 .. list-table::
    :header-rows: 1
@@ -48,6 +47,72 @@ runs made with ``--record``.
        grid, routing, power, ir, drc, lvs, gatesim``
      - Size, placement and structure passed; then 2 h 20 min in one
        process reading the GDS, and stopped by hand.
+   * - W7
+     - partition, ``c14abe8``
+     - whole run, ``-j 8 --record``
+     - SIGNOFF PASS in 10 minutes (28 checks passed).
+   * - W8
+     - top, ``c5dde66``
+     - whole run, ``-j 12 --record``
+     - SIGNOFF FAIL: every other check passed; ``gatesim`` failed all 16
+       runs from two of three random starts and from all ones, at the
+       partition RTL's recursion-bound assertion (``antenna_quad.sv:276``),
+       which fired on the random start state. Fixed in ``8bb8493``.
+   * - W9
+     - partition, ``8bb8493``
+     - whole run, ``-j 12 --record``
+     - SIGNOFF PASS in 8.5 minutes (28 checks passed).
+   * - W10
+     - top, ``8bb8493``
+     - whole run, ``-j 12 --record``, after W9 in the same build folder
+     - SIGNOFF PASS in 6 minutes (30 checks passed, ``levels`` and
+       ``goals`` among them).
+
+W9 and W10 are the sign-off of commit ``8bb8493``; ``runs/signoff.csv`` is
+written by those two runs (``signoff run ... --record``), and W7 and W8 wrote
+the same figures.
+
+Excerpt of W9 and W10
+---------------------
+
+Verdicts, figures and every note, from the sign-off command's output::
+
+    SIGNOFF PASS antenna_quad: 28 passed; not applicable: frozen, rebuilt,
+      levels, goals, faults, record
+    figures: bench_symbol_cycles=572 synth_cells=18352 die_area_um2=1.2779e+06
+      core_area_um2=1.2584e+06 cell_area_um2=4.1043e+05 wire_length_um=8.8601e+05
+      power_mw=9.1882 period_ns=8.47 setup_slack_ns=0.93719 hold_slack_ns=0.1105
+      timed_endpoints=15706 exceptions=4 excepted_endpoints=0
+
+    SIGNOFF PASS riverbed_cpc: 30 passed; not applicable: frozen, rebuilt,
+      faults, record
+    figures: bench_symbol_cycles=572 synth_cells=12233 die_area_um2=6.6168e+06
+      core_area_um2=6.5692e+06 cell_area_um2=3.7529e+05 wire_length_um=3.7469e+06
+      power_mw=59.73 period_ns=8.47 setup_slack_ns=0.11661 hold_slack_ns=0.14414
+      timed_endpoints=16644 exceptions=26 excepted_endpoints=1178 max_delays_ns=38
+
+Notes of both runs, which say what the command left out:
+
+* drc: the SRAMs (and at the top the partition, judged in its own run) are
+  black boxes; density was not checked; at the top the kit's extra rules
+  were not run (``[decks] extra_rules = false``, a design of over 10,000
+  cells).
+* lvs: the same black boxes.
+* equiv and rtl: compared with ``scan_en`` = 0 and without the scan outputs;
+  151 of 11,984 compare points of the partition and 20 of 11,122 of the top
+  rest on 20,000 random cycles, not on a proof.
+* power and ir: activity from a run without cell delays (no glitch power);
+  static drop with ideal supplies at the pins on TopMetal1 (partition) and
+  TopMetal2 (top).
+* slack at the top: timed by the partition's Liberty views, not flat.
+* crossings: structure only; Gray coding, pulse widths and data stability
+  are left to the bench; mode ``shift`` was not searched.
+* routing: the router's checker skips some LEF58_ENCLOSURE rules, and nets
+  with a non-default rule were held to the LEF's spacing.
+* corners: the kit's extraction rules are nominal only; maximum and minimum
+  RC are its capacitance times 1.12 and 0.88.
+* mutants: the same four survivors as in runs/mutants.rst (partition 8, 103
+  and 104, top 23).
 
 Why W3 and W6 did not end
 -------------------------

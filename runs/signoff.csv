@@ -1,0 +1,28 @@
+name,figure,value
+antenna_quad,bench_symbol_cycles,572
+antenna_quad,cell_area_um2,410426
+antenna_quad,core_area_um2,1.25842e+06
+antenna_quad,die_area_um2,1.27789e+06
+antenna_quad,excepted_endpoints,0
+antenna_quad,exceptions,4
+antenna_quad,hold_slack_ns,0.110501
+antenna_quad,period_ns,8.47
+antenna_quad,power_mw,9.18818
+antenna_quad,setup_slack_ns,0.937186
+antenna_quad,synth_cells,18352
+antenna_quad,timed_endpoints,15706
+antenna_quad,wire_length_um,886012
+riverbed_cpc,bench_symbol_cycles,572
+riverbed_cpc,cell_area_um2,375287
+riverbed_cpc,core_area_um2,6.56923e+06
+riverbed_cpc,die_area_um2,6.61675e+06
+riverbed_cpc,excepted_endpoints,1178
+riverbed_cpc,exceptions,26
+riverbed_cpc,hold_slack_ns,0.144142
+riverbed_cpc,max_delays_ns,38
+riverbed_cpc,period_ns,8.47
+riverbed_cpc,power_mw,59.73
+riverbed_cpc,setup_slack_ns,0.116609
+riverbed_cpc,synth_cells,12233
+riverbed_cpc,timed_endpoints,16644
+riverbed_cpc,wire_length_um,3.7469e+06
