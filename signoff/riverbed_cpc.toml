@@ -8,9 +8,10 @@ synth = "build/synth/riverbed_cpc/riverbed_cpc.v"
 def = "build/layout/riverbed_cpc/final.def"
 gds = "build/layout/riverbed_cpc/final.gds"
 
-# the kit's extra rules run on one core and take over an hour on a die of this size; they are left to the release run
+# the kit's extra rules too, which the command leaves out by default above 10,000 cells; they take
+# about ten minutes here
 [decks]
-extra_rules = false
+extra_rules = true
 
 [[mode]]
 name = "func"
