@@ -67,8 +67,20 @@ did not end included, with the commit of each.
      - whole run, ``-j 12 --record``, after W9 in the same build folder
      - SIGNOFF PASS in 6 minutes (30 checks passed, ``levels`` and
        ``goals`` among them).
+   * - W11
+     - top, ``cf24af4`` with the kit's extra DRC rules (a scratch copy of
+       the configuration, not committed)
+     - ``--only drc``
+     - Passed in 623 s, extra rules included.
+   * - W12
+     - top, ``b53ce50`` (extra DRC rules on), after W9 in the same build
+       folder
+     - whole run, ``-j 12 --record``
+     - SIGNOFF PASS in 12 minutes (30 checks passed).
 
-W9 and W10 are the sign-off of commit ``8bb8493``; ``runs/signoff.csv`` is
+W9 and W12 are the sign-off of the design: W9 of the partition at commit
+``8bb8493`` and W12 of the top at ``b53ce50``, which changes only the top's
+sign-off configuration. W9 and W10 are the sign-off of commit ``8bb8493``; ``runs/signoff.csv`` is
 written by those two runs (``signoff run ... --record``), and W7 and W8 wrote
 the same figures.
 
@@ -94,9 +106,8 @@ Verdicts, figures and every note, from the sign-off command's output::
 Notes of both runs, which say what the command left out:
 
 * drc: the SRAMs (and at the top the partition, judged in its own run) are
-  black boxes; density was not checked; at the top the kit's extra rules
-  were not run (``[decks] extra_rules = false``, a design of over 10,000
-  cells).
+  black boxes; density was not checked; in W10 the top's extra rules were
+  not run (``[decks] extra_rules = false`` then), and in W12 they were.
 * lvs: the same black boxes.
 * equiv and rtl: compared with ``scan_en`` = 0 and without the scan outputs;
   151 of 11,984 compare points of the partition and 20 of 11,122 of the top
