@@ -15,7 +15,7 @@ did not end included, with the commit of each.
      - partition, ``84156e2``
      - whole run
      - Passed design to macros; still in the gate-level simulations, the
-       routing trace and the deck checks after 1 h 40 min, when the session
+       routing trace and the deck checks after 1 h 40 min, when the run was
        ended. No report.
    * - W2
      - top, ``c8d7163``
@@ -140,4 +140,4 @@ the array multiplied them. The cell files are now merged into one before the
 GDS is written, a repeated cell of equal content left out and one of other
 content renamed (commit ``c14abe8``); the partition's GDS then flattens to
 12.3 million shapes, and its routed DEF is unchanged. Every GDS before that
-commit, including those of the hand-over, carried the fault.
+commit, including those of layouts T9 and Q4, carried the fault.
