@@ -44,8 +44,10 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 }
 
 if {$stem eq "5_2_route"} {
+    # a copy keeps the routed stage's time, which would leave make rerunning this stage
     foreach kind {odb def v} {
         file copy -force $results/5_2_route.$kind $results/5_3_eco.$kind
+        file mtime $results/5_3_eco.$kind [clock seconds]
     }
     puts "eco: nothing to repair"
 } else {
