@@ -136,18 +136,103 @@ $(TOP_VIEWS) &: $(TOP)/views.sha
 			flow/riverbed_cpc/views.tcl > /dev/null || { tail -20 $(TOP)/views_$$corner.log; exit 1; }; \
 	done
 
+# hand-over checks of the assembled GDS and the top's abstract, and the top's SDC as the chip reads it
+
+HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
+HANDOFF_SESSION := openroad -no_init -no_splash -threads 4 -exit
+LAYOUT_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+LAYOUT_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+kit_gds = $(firstword $(wildcard $(LAYOUT_PLATFORM)/gds/$2.gds) $(LAYOUT_KIT)/$1/gds/$2.gds)
+KIT_GDS := $(call kit_gds,sg13g2_stdcell,sg13g2_stdcell) $(foreach sram,RM_IHPSG13_1P_512x32_c2_bm_bist \
+	RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist,$(call kit_gds,sg13g2_sram,$(sram)))
+TOP_ABSTRACT_LAYERS := Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2
+
+TOP_HANDOFF := $(addprefix $(TOP)/,gds_readback.rpt lef_check.rpt riverbed_cpc.func.sdc riverbed_cpc.shift.sdc sdc_readback.rpt)
+QUAD_HANDOFF := $(QUAD)/gds_readback.rpt
+
+.PHONY: handoff-checks handoff-checks-bad handoff-sdc metal-density
+
+views: $(QUAD_HANDOFF) $(TOP_HANDOFF)
+
+handoff-checks: $(QUAD_HANDOFF) $(TOP_HANDOFF)
+
+handoff-sdc: $(TOP)/riverbed_cpc.func.sdc $(TOP)/riverbed_cpc.shift.sdc $(TOP)/sdc_readback.rpt
+
+$(QUAD)/gds_readback.rpt: $(QUAD)/final.gds $(QUAD)/final.def scripts/gds_readback.py
+	$(HANDOFF_PYTHON) scripts/gds_readback.py $< --def $(QUAD)/final.def --top antenna_quad \
+		--count 'RM_IHPSG13_1P_*_bist=3' --reference $(KIT_GDS) --report $@
+
+$(TOP)/gds_readback.rpt: $(TOP)/final.gds $(TOP)/final.def $(QUAD)/final.gds scripts/gds_readback.py
+	$(HANDOFF_PYTHON) scripts/gds_readback.py $< --def $(TOP)/final.def --top riverbed_cpc \
+		--count antenna_quad=4 --count 'RM_IHPSG13_1P_*_bist=14' --reference $(KIT_GDS) $(QUAD)/final.gds --report $@
+
+$(TOP)/lef_check.rpt: $(TOP)/riverbed_cpc.lef $(TOP)/final.def scripts/lef_check.py
+	$(HANDOFF_PYTHON) scripts/lef_check.py $< --def $(TOP)/final.def --macro riverbed_cpc \
+		--supply-layer TopMetal2 --obstruct $(TOP_ABSTRACT_LAYERS) --report $@
+
+# openroad rather than laypnr, because the clock arrival helper of the source SDC takes another
+# branch in laypnr and sign-off resolves it in openroad
+TOP_SPEFS := $(addprefix $(TOP)/,final_slow.spef final_typ.spef final_fast.spef)
+
+$(TOP)/riverbed_cpc.%.sdc: constraints/riverbed_cpc.%.sdc $(TOP)/final.v $(TOP_SPEFS) $(QUAD_VIEWS) scripts/handoff_sdc.tcl
+	HANDOFF_DESIGN=riverbed_cpc HANDOFF_PARTITION_VIEWS=$(abspath $(QUAD)) HANDOFF_NETLIST=$(abspath $(TOP)/final.v) \
+		HANDOFF_SPEF_STEM=$(abspath $(TOP)/final) HANDOFF_SDC_SOURCE=$(abspath $<) HANDOFF_SDC_OUT=$(abspath $@) \
+		$(HANDOFF_SESSION) scripts/handoff_sdc.tcl > $(TOP)/handoff_$*.log 2>&1 || { tail -20 $(TOP)/handoff_$*.log; exit 1; }
+	grep "^handoff_sdc:" $(TOP)/handoff_$*.log
+
+# each hand-over SDC read once on the routed netlist, in a session that never loads the helper
+define sdc-readback
+	READBACK_DESIGN=riverbed_cpc READBACK_PARTITION_VIEWS=$(abspath $(QUAD)) READBACK_NETLIST=$(abspath $(TOP)/final.v) \
+		READBACK_SPEF=$(abspath $(TOP)/final_slow.spef) READBACK_SDC=$(abspath $1) \
+		$(HANDOFF_SESSION) scripts/sdc_readback.tcl > $2 2>&1 || true
+endef
+
+$(TOP)/sdc_readback.rpt: $(TOP)/riverbed_cpc.func.sdc $(TOP)/riverbed_cpc.shift.sdc scripts/sdc_readback.tcl
+	$(call sdc-readback,$(TOP)/riverbed_cpc.func.sdc,$(TOP)/sdc_readback_func.log)
+	$(call sdc-readback,$(TOP)/riverbed_cpc.shift.sdc,$(TOP)/sdc_readback_shift.log)
+	grep -h "^sdc_readback:" $(TOP)/sdc_readback_func.log $(TOP)/sdc_readback_shift.log | tee $@.new
+	test $$(grep -c "^sdc_readback: PASS" $@.new) -eq 2
+	mv $@.new $@
+
+# each check on a broken input from tests/cases, which it must refuse
+HANDOFF_BAD := $(LAYOUT)/handoff_bad
+
+handoff-checks-bad: $(TOP)/final.gds $(TOP)/final.def $(TOP)/final.v $(TOP)/final_slow.spef $(QUAD_VIEWS)
+	mkdir -p $(HANDOFF_BAD)
+	$(HANDOFF_PYTHON) scripts/gds_readback.py $(TOP)/final.gds --def tests/cases/gds_wrong_die.def --top riverbed_cpc \
+		--count antenna_quad=4 > $(HANDOFF_BAD)/gds_readback.log 2>&1 || true
+	@$(call expect-failure,$(HANDOFF_BAD)/gds_readback.log,^gds_readback: FAIL)
+	$(HANDOFF_PYTHON) scripts/lef_check.py tests/cases/lef_bad_abstract.lef --def $(TOP)/final.def --macro riverbed_cpc \
+		--supply-layer TopMetal2 --obstruct $(TOP_ABSTRACT_LAYERS) > $(HANDOFF_BAD)/lef_check.log 2>&1 || true
+	@$(call expect-failure,$(HANDOFF_BAD)/lef_check.log,^lef_check: FAIL)
+	$(call sdc-readback,tests/cases/sdc_unresolved.sdc,$(HANDOFF_BAD)/sdc_readback.log)
+	@$(call expect-failure,$(HANDOFF_BAD)/sdc_readback.log,^sdc_readback: FAIL)
+
+# density of each layer of the assembled GDS against the kit's density rules; neither GDS has fill
+DENSITY_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+
+metal-density: $(TOP)/metal_density.rst
+
+$(TOP)/metal_density.rst: $(TOP)/final.gds $(TOP)/final.def scripts/metal_density.py
+	$(HANDOFF_PYTHON) scripts/metal_density.py $< --top riverbed_cpc --def $(TOP)/final.def --deck $(DENSITY_DECK) \
+		--csv $(TOP)/metal_density.csv --rst $@.new --threads 4
+	mv $@.new $@
+
 # clock arrival and timing of both levels read flat, from the routed netlists and their parasitics
 flat-timing: $(TOP)/final.odb $(QUAD)/final.odb
 	$(TOP_ENV) $(LAYPNR) -log $(TOP)/flat.log flow/riverbed_cpc/flat.tcl > /dev/null \
 		|| { tail -20 $(TOP)/flat.log; exit 1; }
 	grep -E "^flat:|^wns|^worst" $(TOP)/flat.log
 
-# picture of the routed top, from its DEF
-layout-picture: $(TOP)/final.def
-	QT_QPA_PLATFORM=offscreen PICTURE_LEFS=$(abspath $(QUAD)/antenna_quad.lef) PICTURE_DEF=$(abspath $<) \
-		PICTURE_PNG=$(abspath doc/riverbed_cpc_routed.png) PICTURE_WIDTH=1200 \
-		openroad -no_init -exit flow/common/picture.tcl > $(TOP)/picture.log 2>&1 \
-		|| { tail -20 $(TOP)/picture.log; exit 1; }
+# pictures of the routed top and partition from their GDS, with the partitions and SRAMs outlined and
+# the ports enlarged; TopMetal2 is left out and TopMetal1 drawn faintly, since the grid hides the rest
+layout-picture: doc/riverbed_cpc_routed.png doc/antenna_quad_routed.png
+
+doc/riverbed_cpc_routed.png: $(TOP)/final.gds scripts/layout_picture.py
+	$(HANDOFF_PYTHON) scripts/layout_picture.py $< --top riverbed_cpc --png $@ --width 1200 --blocks antenna_quad 'RM_*_bist'
+
+doc/antenna_quad_routed.png: $(QUAD)/final.gds scripts/layout_picture.py
+	$(HANDOFF_PYTHON) scripts/layout_picture.py $< --top antenna_quad --png $@ --width 900 --blocks 'RM_*_bist'
 
 # the placed partition against its floorplan, and a broken one that must be refused
 check-floorplan: $(QUAD)/3_global.def
