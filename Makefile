@@ -85,3 +85,18 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# clock latency table of the flat layout, with LAYOUT_COMMIT naming the layout's commit where it is not HEAD
+
+.PHONY: latency-table latency-table-bad
+
+latency-table: check-flat-sessions
+	python3 scripts/latency_table.py --flat $(FLAT_DIR) --out doc/latency.rst $(if $(LAYOUT_COMMIT),--layout-commit $(LAYOUT_COMMIT))
+
+latency-table-bad: | $(CHECKS)
+	python3 scripts/latency_table.py --flat tests/cases/latency_missing_sram --out $(CHECKS)/latency-bad.rst \
+		> $(CHECKS)/latency-bad.log 2>&1 || true
+	@$(call expect-failure,$(CHECKS)/latency-bad.log,^latency_table: FAIL fast: 13 SRAM clock pins)
+	python3 scripts/latency_table.py --flat tests/cases/latency_missing_sram --corners slow,typ --out $(CHECKS)/latency-bad.rst \
+		> $(CHECKS)/latency-bad.log 2>&1 || true
+	@$(call expect-failure,$(CHECKS)/latency-bad.log,^latency_table: FAIL typ: cannot read)
