@@ -1,0 +1,50 @@
+# worst paths and the reach of each timing exception, on the final layouts
+
+PATHS_OUT ?= $(BUILD)/paths
+PATHS_STAGE ?= final
+PATHS_COUNT ?= 5
+PATHS_MODES ?= func shift
+PATHS_LEVELS := flat antenna_quad riverbed_cpc
+PATHS_CORNERS := slow fast
+PATHS_QUAD := $(CHECK_LAYOUT)/antenna_quad
+PATHS_TOP := $(CHECK_LAYOUT)/riverbed_cpc
+
+.PHONY: worst-paths worst-paths-sessions exception-reach
+
+# one session: level, mode, corner
+define paths-session
+	PATHS_LEVEL=$1 PATHS_MODE=$2 PATHS_CORNER=$3 PATHS_OUT=$(PATHS_OUT)/reports PATHS_COUNT=$(PATHS_COUNT) \
+		PATHS_QUAD_NETLIST=$(PATHS_QUAD)/$(PATHS_STAGE).v PATHS_QUAD_SPEF=$(PATHS_QUAD)/$(PATHS_STAGE)_$3.spef \
+		PATHS_TOP_NETLIST=$(PATHS_TOP)/$(PATHS_STAGE).v PATHS_TOP_SPEF=$(PATHS_TOP)/$(PATHS_STAGE)_$3.spef \
+		PATHS_QUAD_VIEWS=$(CHECK_QUAD_VIEWS) timeout $(CHECK_TIMEOUT) $(CHECK_SESSION) \
+		-log $(PATHS_OUT)/logs/$1_$2_$3.log scripts/worst_paths.tcl > /dev/null 2>&1 || true
+	grep -h "^worst_paths:" $(PATHS_OUT)/logs/$1_$2_$3.log || echo "worst_paths: FAIL $1_$2_$3: the session ended early"
+
+endef
+
+worst-paths-sessions:
+	rm -rf $(PATHS_OUT)/reports $(PATHS_OUT)/logs
+	mkdir -p $(PATHS_OUT)/reports $(PATHS_OUT)/logs
+	$(foreach level,$(PATHS_LEVELS),$(foreach mode,$(PATHS_MODES),$(foreach corner,$(PATHS_CORNERS),$(call paths-session,$(level),$(mode),$(corner)))))
+
+# the sign-off counts each exception's endpoints at the first corner of each mode, which is slow
+define exceptions-session
+	EXCEPTIONS_LEVEL=$1 EXCEPTIONS_MODE=$2 EXCEPTIONS_OUT=$(PATHS_OUT)/exceptions \
+		EXCEPTIONS_NETLIST=$(CHECK_LAYOUT)/$1/$(PATHS_STAGE).v EXCEPTIONS_SPEF=$(CHECK_LAYOUT)/$1/$(PATHS_STAGE)_slow.spef \
+		EXCEPTIONS_QUAD_VIEWS=$(CHECK_QUAD_VIEWS) timeout $(CHECK_TIMEOUT) $(CHECK_SESSION) \
+		-log $(PATHS_OUT)/logs/exceptions_$1_$2.log scripts/exceptions.tcl > /dev/null 2>&1 || true
+	grep -h "^exceptions:" $(PATHS_OUT)/logs/exceptions_$1_$2.log || echo "exceptions: FAIL $1 $2: the session ended early"
+
+endef
+
+exception-reach:
+	rm -rf $(PATHS_OUT)/exceptions
+	mkdir -p $(PATHS_OUT)/exceptions $(PATHS_OUT)/logs
+	$(foreach level,antenna_quad riverbed_cpc,$(foreach mode,func shift,$(call exceptions-session,$(level),$(mode))))
+	python3 scripts/worst_paths.py exceptions --root $(CURDIR) --target exception-reach \
+		--out $(PATHS_OUT)/exceptions.rst $(PATHS_OUT)/exceptions/*.tsv
+
+worst-paths: worst-paths-sessions exception-reach
+	python3 scripts/worst_paths.py paths --count $(PATHS_COUNT) --modes "$(PATHS_MODES)" --target worst-paths \
+		--layout "$(PATHS_STAGE) layouts of both levels and the SPEF of each corner from the layout flow" \
+		--out $(PATHS_OUT)/paths.rst $(PATHS_OUT)/reports/*.rpt
