@@ -2,7 +2,7 @@
 
 CHECKS := $(BUILD)/checks
 CHECK_LAYOUT := $(BUILD)/layout
-CHECK_THREADS ?= 4
+CHECK_THREADS ?= 8
 CHECK_SESSION := laypnr -threads $(CHECK_THREADS) -exit
 CHECK_TIMEOUT ?= 1800
 CHECK_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -125,9 +125,10 @@ check-reset-state-bad: $(RESET_DIR)/files.f
 	$(call reset-state,early_release,$$(cat tests/cases/reset_state_early_release.args))
 	@$(call expect-failure,$(RESET_DIR)/early_release.log,reset_state: FAIL)
 
-# flat timing of both levels, one session per corner
+# flat timing of both levels, one session per mode and corner
 
 FLAT_DIR := $(CHECKS)/flat
+FLAT_RUNS := slow fast shift_slow shift_fast
 STAGE_antenna_quad = $(QUAD_CHECK_STAGE)
 STAGE_riverbed_cpc = $(TOP_CHECK_STAGE)
 
@@ -146,14 +147,18 @@ define level-parasitics
 		|| { grep -h "FAIL\|ERROR" $(FLAT_DIR)/$1.log; true; })
 endef
 
-# one corner: name, extra SDC, folder, variables that replace the usual ones
+# func results keep the bare corner name as their folder, which the clock tree check reads
+flat_run = $(if $(filter func,$1),$2,$1_$2)
+
+# one mode at one corner: mode, corner, extra SDC, folder, variables that replace the usual ones
 define flat-corner
-	CHECK_CORNER=$1 CHECK_QUAD_NETLIST=$(call level_netlist,antenna_quad) CHECK_QUAD_SPEF=$(call level_spef,antenna_quad,$1) \
-		CHECK_TOP_NETLIST=$(call level_netlist,riverbed_cpc) CHECK_TOP_SPEF=$(call level_spef,riverbed_cpc,$1) \
+	CHECK_MODE=$1 CHECK_CORNER=$2 CHECK_QUAD_NETLIST=$(call level_netlist,antenna_quad) CHECK_QUAD_SPEF=$(call level_spef,antenna_quad,$2) \
+		CHECK_TOP_NETLIST=$(call level_netlist,riverbed_cpc) CHECK_TOP_SPEF=$(call level_spef,riverbed_cpc,$2) \
 		CHECK_PARASITICS="partition $(call level_label,antenna_quad), top $(call level_label,riverbed_cpc)" \
-		CHECK_EXTRA_SDC=$2 CHECK_SDC=constraints/riverbed_cpc.func.sdc CHECK_OUT=$3/$1 $4 \
-		timeout $(CHECK_TIMEOUT) $(CHECK_SESSION) -log $3/$1.log scripts/flat_timing.tcl > /dev/null 2>&1 || true
-	grep -h "^flat_timing:" $3/$1.log || { echo "flat_timing: FAIL $1: the session ended early"; tail -3 $3/$1.log; }
+		CHECK_EXTRA_SDC=$3 CHECK_SDC=constraints/riverbed_cpc.$1.sdc CHECK_OUT=$4/$(call flat_run,$1,$2) $5 \
+		timeout $(CHECK_TIMEOUT) $(CHECK_SESSION) -log $4/$(call flat_run,$1,$2).log scripts/flat_timing.tcl > /dev/null 2>&1 || true
+	grep -h "^flat_timing:" $4/$(call flat_run,$1,$2).log \
+		|| { echo "flat_timing: FAIL $1 $2: the session ended early"; tail -3 $4/$(call flat_run,$1,$2).log; }
 endef
 
 check-flat-sessions: | $(CHECKS)
@@ -161,25 +166,36 @@ check-flat-sessions: | $(CHECKS)
 	mkdir -p $(FLAT_DIR)
 	$(call level-parasitics,antenna_quad,)
 	$(call level-parasitics,riverbed_cpc,CHECK_BLOCK_VIEWS=$(CHECK_QUAD_VIEWS))
-	$(call flat-corner,slow,,$(FLAT_DIR))
-	$(call flat-corner,fast,,$(FLAT_DIR))
+	$(call flat-corner,func,slow,,$(FLAT_DIR))
+	$(call flat-corner,func,fast,,$(FLAT_DIR))
+	$(call flat-corner,shift,slow,,$(FLAT_DIR))
+	$(call flat-corner,shift,fast,,$(FLAT_DIR))
 
 check-flat-timing: check-flat-sessions
-	@grep -q '^flat_timing: PASS' $(FLAT_DIR)/slow/summary.txt 2>/dev/null && grep -q '^flat_timing: PASS' $(FLAT_DIR)/fast/summary.txt 2>/dev/null \
-		&& echo "flat_timing: PASS setup and hold at slow and fast" \
-		|| { echo "flat_timing: FAIL see $(FLAT_DIR)/*/paths.rpt"; exit 1; }
+	@failed=""; \
+	for run in $(FLAT_RUNS); do \
+		grep -q '^flat_timing: PASS' $(FLAT_DIR)/$$run/summary.txt 2>/dev/null || failed="$$failed $$run"; \
+	done; \
+	if [ -z "$$failed" ]; then echo "flat_timing: PASS setup and hold in func and shift at slow and fast"; \
+	else echo "flat_timing: FAIL in$$failed, see $(FLAT_DIR)/*/paths.rpt"; exit 1; fi
 
-# a missing SPEF and a violation at both corners, each in its own session
+# a missing SPEF, a setup violation in func and a hold violation on the scan ports in shift, each
+# at both corners in its own session
 check-flat-timing-bad: | $(CHECKS)
 	test -f $(FLAT_DIR)/slow/summary.txt || $(MAKE) --no-print-directory check-flat-sessions
 	rm -rf $(FLAT_DIR)-bad
-	mkdir -p $(FLAT_DIR)-bad/missing $(FLAT_DIR)-bad/violation
-	$(call flat-corner,slow,,$(FLAT_DIR)-bad/missing,CHECK_TOP_SPEF=$(FLAT_DIR)-bad/missing/riverbed_cpc.spef)
-	@$(call expect-failure,$(FLAT_DIR)-bad/missing/slow.log,flat_timing: FAIL slow: missing)
-	$(call flat-corner,slow,$(abspath tests/cases/flat_timing_violation.sdc),$(FLAT_DIR)-bad/violation)
-	$(call flat-corner,fast,$(abspath tests/cases/flat_timing_violation.sdc),$(FLAT_DIR)-bad/violation)
-	@$(call expect-failure,$(FLAT_DIR)-bad/violation/slow/summary.txt,flat_timing: FAIL slow setup wns -)
-	@$(call expect-failure,$(FLAT_DIR)-bad/violation/fast/summary.txt,flat_timing: FAIL fast setup wns -)
+	mkdir -p $(FLAT_DIR)-bad/missing $(FLAT_DIR)-bad/violation $(FLAT_DIR)-bad/shift_hold
+	$(call flat-corner,func,slow,,$(FLAT_DIR)-bad/missing,CHECK_TOP_SPEF=$(FLAT_DIR)-bad/missing/riverbed_cpc.spef)
+	@$(call expect-failure,$(FLAT_DIR)-bad/missing/slow.log,flat_timing: FAIL func slow: missing)
+	$(call flat-corner,func,slow,$(abspath tests/cases/flat_timing_violation.sdc),$(FLAT_DIR)-bad/violation)
+	$(call flat-corner,func,fast,$(abspath tests/cases/flat_timing_violation.sdc),$(FLAT_DIR)-bad/violation)
+	@$(call expect-failure,$(FLAT_DIR)-bad/violation/slow/summary.txt,flat_timing: FAIL func slow setup wns -)
+	@$(call expect-failure,$(FLAT_DIR)-bad/violation/fast/summary.txt,flat_timing: FAIL func fast setup wns -)
+	$(call flat-corner,shift,slow,$(abspath tests/cases/flat_timing_shift_hold.sdc),$(FLAT_DIR)-bad/shift_hold)
+	$(call flat-corner,shift,fast,$(abspath tests/cases/flat_timing_shift_hold.sdc),$(FLAT_DIR)-bad/shift_hold)
+	@$(call expect-failure,$(FLAT_DIR)-bad/shift_hold/shift_slow/summary.txt,flat_timing: FAIL shift slow .* hold wns -)
+	@$(call expect-failure,$(FLAT_DIR)-bad/shift_hold/shift_fast/summary.txt,flat_timing: FAIL shift fast .* hold wns -)
+	@$(call expect-failure,$(FLAT_DIR)-bad/shift_hold/shift_fast/hold.csv,^scan_in.[0-9]+..u_quad[0-3]/.*/SCD.-[0-9.]+.top.u_quad[0-3].yes$$)
 
 # clock insertion and skew from the flat sessions, and the latency table
 
@@ -227,17 +243,83 @@ check-hold-cells-bad: | $(CHECKS)
 # static drop of both levels together, since sign-off judges each level's own share
 
 IR_DIR := $(CHECKS)/ir
+IR_CORNERS := slow typ fast
+IR_SHARES := --share antenna_quad=2.0 --share riverbed_cpc=1.0
+IR_COPIES := riverbed_tb/dut/u_quad0 riverbed_tb/dut/u_quad1 riverbed_tb/dut/u_quad2 riverbed_tb/dut/u_quad3
 
-check-ir-drop: | $(CHECKS)
+# workload activity of the routed netlists, all four partition copies included
+
+ACTIVITY_DIR := $(CHECKS)/activity
+ACTIVITY_BINARY := $(ACTIVITY_DIR)/obj/Vriverbed_tb
+ACTIVITY_SAIF := $(ACTIVITY_DIR)/workload.saif
+ACTIVITY_RUN = $(call design_field,next(run for run in d['bench']['plusargs'] if '+test=workload' in run.split())) +period_ns=$(BENCH_PERIOD)
+ACTIVITY_SOURCES = tb/cell_models.sv $(QUAD_CHECK_NETLIST) $(TOP_CHECK_NETLIST) $(BENCH_FILES) tb/riverbed_tests.svh tb/activity_window.sv
+
+# the netlists are hashed rather than named as prerequisites, so that this check never starts a layout run
+$(ACTIVITY_DIR)/inputs.sha: FORCE
+	$(call refresh-stamp,$(ACTIVITY_SOURCES),)
+
+$(ACTIVITY_BINARY): $(ACTIVITY_DIR)/inputs.sha $(SCAN_DIR)/cells.v
+	mkdir -p $(ACTIVITY_DIR)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --timescale 1ns/1ps -Itb --top-module riverbed_tb \
+		-j $(CHECK_THREADS) --output-split 4000 -MAKEFLAGS 'OPT_FAST=-O1 OPT_SLOW=-O1' --trace-saif --trace-underscore \
+		--Mdir $(ACTIVITY_DIR)/obj $(SCAN_DIR)/cells.v tb/cell_models.sv $(BENCH_MACROS) $(QUAD_CHECK_NETLIST) $(TOP_CHECK_NETLIST) \
+		$(BENCH_FILES) tb/activity_window.sv > $(ACTIVITY_DIR)/build.log 2>&1 || { grep -m 10 "%Error" $(ACTIVITY_DIR)/build.log; exit 1; }
+
+# the whole run must pass; the window runs from the first symbol to the end of the drain
+$(ACTIVITY_SAIF): $(ACTIVITY_BINARY)
+	rm -f $(ACTIVITY_DIR)/*.saif
+	timeout $(CHECK_TIMEOUT) $< $(ACTIVITY_RUN) > $(ACTIVITY_DIR)/run.log 2>&1 || true
+	@if [ "$$(grep -v '^- ' $(ACTIVITY_DIR)/run.log | tail -n 1)" != "BENCH PASS" ] || grep -q -e 'BENCH FAIL' -e '%Error' $(ACTIVITY_DIR)/run.log; then \
+		echo "activity: FAIL the workload run does not pass on the routed netlists ($(ACTIVITY_DIR)/run.log)"; \
+		grep -v '^- ' $(ACTIVITY_DIR)/run.log | tail -n 3; exit 1; fi
+	for edge in start end; do \
+		timeout $(CHECK_TIMEOUT) $< $(ACTIVITY_RUN) +activity_stop=$$edge +activity_saif=$(ACTIVITY_DIR)/$$edge.saif \
+			> $(ACTIVITY_DIR)/$$edge.log 2>&1 || true; \
+		grep "^activity_window: stopped at the $$edge" $(ACTIVITY_DIR)/$$edge.log \
+			|| { echo "activity: FAIL the run to the $$edge of the window did not stop there ($(ACTIVITY_DIR)/$$edge.log)"; exit 1; }; \
+	done
+	python3 scripts/activity_window.py $(ACTIVITY_DIR)/start.saif $(ACTIVITY_DIR)/end.saif --out $@.new
+	mv $@.new $@
+
+.PHONY: check-activity
+
+check-activity: $(ACTIVITY_SAIF)
+	@echo "activity: PASS $(ACTIVITY_RUN) on $(QUAD_CHECK_NETLIST) and $(TOP_CHECK_NETLIST): $$(grep -h -E '^(BENCH|FIGURE)' $(ACTIVITY_DIR)/run.log | tr '\n' ' ')"
+	@grep -h "^activity_window:" $(ACTIVITY_DIR)/start.log $(ACTIVITY_DIR)/end.log
+
+# one level at one run, a corner or the default activity: design, DEF, run, further variables
+define ir-session
+( $(call layout-session,ir/$1.$3,$1,$2,CHECK_OUT=$(IR_DIR) CHECK_CORNER=$(if $(filter default,$3),typ,$3) $4,ir_drop) ) || status=1
+endef
+
+ir_activity = $(if $(filter default,$1),,CHECK_ACTIVITY=$(ACTIVITY_SAIF) CHECK_SPEF=$(CHECK_LAYOUT)/$2/$3_$1.spef CHECK_SCOPES="$4")
+ir_quad = CHECK_SDC=constraints/antenna_quad.func.sdc $(call ir_activity,$1,antenna_quad,$(QUAD_CHECK_STAGE),$(IR_COPIES))
+ir_top = CHECK_SDC=constraints/riverbed_cpc.func.sdc CHECK_BLOCK_VIEWS=$(CHECK_QUAD_VIEWS) CHECK_BLOCK_POWER=$(IR_DIR)/antenna_quad.$1.power \
+	$(call ir_activity,$1,riverbed_cpc,$(TOP_CHECK_STAGE),riverbed_tb/dut)
+
+# the partition's session of a run comes first, since the top takes each copy's power from it
+check-ir-drop: check-activity | $(CHECKS)
 	rm -rf $(IR_DIR)
 	mkdir -p $(IR_DIR)
 	@status=0; \
-	( $(call layout-session,ir/antenna_quad,antenna_quad,$(QUAD_CHECK_DEF),CHECK_OUT=$(IR_DIR) CHECK_SDC=constraints/antenna_quad.func.sdc,ir_drop) ) || status=1; \
-	( $(call layout-session,ir/riverbed_cpc,riverbed_cpc,$(TOP_CHECK_DEF),CHECK_OUT=$(IR_DIR) CHECK_SDC=constraints/riverbed_cpc.func.sdc CHECK_BLOCK_VIEWS=$(CHECK_QUAD_VIEWS) CHECK_BLOCK_POWER=$(IR_DIR)/antenna_quad.power,ir_drop) ) || status=1; \
-	python3 scripts/ir_sum.py $(IR_DIR)/antenna_quad.drop $(IR_DIR)/riverbed_cpc.drop || status=1; \
+	$(foreach run,default $(IR_CORNERS),$(call ir-session,antenna_quad,$(QUAD_CHECK_DEF),$(run),$(call ir_quad,$(run))); \
+		$(call ir-session,riverbed_cpc,$(TOP_CHECK_DEF),$(run),$(call ir_top,$(run))); ) \
+	python3 scripts/ir_sum.py $(IR_DIR)/*.drop $(IR_SHARES) --corners "$(IR_CORNERS)" || status=1; \
 	exit $$status
 
+# a drop over the limit, and activity that cannot be annotated: a dump of another bench top, and one
+# that names only a few cells of the partition
 check-ir-drop-bad: | $(CHECKS)
-	python3 scripts/ir_sum.py tests/cases/ir_drop_high/antenna_quad.drop tests/cases/ir_drop_high/riverbed_cpc.drop \
-		> $(CHECKS)/ir-bad.log 2>&1 || true
-	@$(call expect-failure,$(CHECKS)/ir-bad.log,^ir_sum: FAIL)
+	python3 scripts/ir_sum.py tests/cases/ir_drop_high/*.drop $(IR_SHARES) --corners typ > $(CHECKS)/ir-bad.log 2>&1 || true
+	@$(call expect-failure,$(CHECKS)/ir-bad.log,^ir_sum: FAIL both levels)
+	rm -rf $(IR_DIR)-bad
+	mkdir -p $(IR_DIR)-bad
+	@( $(call layout-session,ir-bad/scope,antenna_quad,$(QUAD_CHECK_DEF),CHECK_OUT=$(IR_DIR)-bad CHECK_SDC=constraints/antenna_quad.func.sdc \
+		CHECK_ACTIVITY=tests/cases/ir_activity_other_top.saif CHECK_SPEF=$(CHECK_LAYOUT)/antenna_quad/$(QUAD_CHECK_STAGE)_typ.spef \
+		CHECK_SCOPES="$(IR_COPIES)",ir_drop) ) || true; \
+	( $(call layout-session,ir-bad/sparse,antenna_quad,$(QUAD_CHECK_DEF),CHECK_OUT=$(IR_DIR)-bad CHECK_SDC=constraints/antenna_quad.func.sdc \
+		CHECK_ACTIVITY=tests/cases/ir_activity_sparse.saif CHECK_SPEF=$(CHECK_LAYOUT)/antenna_quad/$(QUAD_CHECK_STAGE)_typ.spef \
+		CHECK_SCOPES="$(IR_COPIES)",ir_drop) ) || true
+	@$(call expect-failure,$(IR_DIR)-bad/scope.log,^ir_drop: FAIL antenna_quad typ: the activity cannot be read under)
+	@$(call expect-failure,$(IR_DIR)-bad/sparse.log,^ir_drop: FAIL antenna_quad typ: riverbed_tb/dut/u_quad0 annotates)

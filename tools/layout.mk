@@ -212,6 +212,7 @@ handoff-checks-bad: $(TOP)/final.gds $(TOP)/final.def $(TOP)/final.v $(TOP)/fina
 DENSITY_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 
 metal-density: $(TOP)/metal_density.rst
+	cp $< doc/metal_density.rst
 
 $(TOP)/metal_density.rst: $(TOP)/final.gds $(TOP)/final.def scripts/metal_density.py
 	$(HANDOFF_PYTHON) scripts/metal_density.py $< --top riverbed_cpc --def $(TOP)/final.def --deck $(DENSITY_DECK) \
