@@ -8,7 +8,7 @@ PDK_ROOT ?= /opt/pdk
 LEVELS := antenna_quad riverbed_cpc
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
 
-.PHONY: FORCE synth synth-counts equivalence equivalence-placed early signoff-ci signoff views ci
+.PHONY: FORCE synth synth-counts equivalence equivalence-placed early signoff-ci signoff release handoff-tables views ci
 
 # a stamp that is rewritten only when the hash of its files and words changes, so that a stage
 # reruns on a change of content and never on a touched file alone
@@ -63,6 +63,24 @@ signoff: layout-final views
 	signoff run -j 8 signoff/antenna_quad.toml || status=1; \
 	signoff run -j 8 signoff/riverbed_cpc.toml || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory handoff-tables || status=1; \
+	exit $$status
+
+# the release bars of both levels on the build that signoff made
+release: layout-final views
+	status=0; \
+	for level in $(LEVELS); do \
+		signoff run -j 8 signoff/$$level.toml --release --out $(BUILD)/release/$$level || status=1; \
+	done; \
+	exit $$status
+
+# generated tables and pictures of the final layouts: the latency table and port-budget slacks in
+# doc/, the worst paths and exceptions, the layer density of the assembled GDS, both pictures
+handoff-tables:
+	status=0; \
+	for target in latency-table port-budgets worst-paths metal-density layout-picture; do \
+		$(MAKE) --no-print-directory $$target || { echo "handoff-tables: $$target FAILED"; status=1; }; \
+	done; \
 	exit $$status
 
 # hand-off views of both levels: GDS, LEF, Liberty of each corner, netlist, SPEF of each corner, SDC
