@@ -36,7 +36,9 @@ port-budgets-bad:
 	python3 scripts/port_budgets.py --results $(BUDGET_DIR) --signoff $(BUDGET_SIGNOFF) --out $(BUDGET_DIR)/port_budgets.rst \
 		> $(BUDGET_DIR)/formatter.log 2>&1 || true
 	@$(call expect-failure,$(BUDGET_DIR)/formatter.log,^port_budgets: FAIL flat slow: cannot read)
-	python3 scripts/port_budgets.py --results $(BUDGET_DIR) --signoff $(BUDGET_DIR) --out $(BUDGET_DIR)/port_budgets.rst \
+	@test -f $(CHECKS)/budgets/flat_slow.csv -a -f $(CHECKS)/budgets/flat_fast.csv \
+		|| { echo "port-budgets-bad: the flat tables of make port-budgets are missing"; exit 1; }
+	python3 scripts/port_budgets.py --results $(CHECKS)/budgets --signoff $(BUDGET_DIR) --out $(BUDGET_DIR)/port_budgets.rst \
 		> $(BUDGET_DIR)/signoff.log 2>&1 || true
-	@$(call expect-failure,$(BUDGET_DIR)/signoff.log,^port_budgets: FAIL)
+	@$(call expect-failure,$(BUDGET_DIR)/signoff.log,^port_budgets: FAIL signoff slow: expected one)
 	test ! -e $(BUDGET_DIR)/port_budgets.rst
