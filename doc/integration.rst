@@ -2,87 +2,184 @@ Integration notes
 =================
 
 Riverbed-CPC is delivered as one hard block, ``riverbed_cpc``, that holds
-four placed copies of the partition ``antenna_quad``. The chip sees only the
-top's ports, which are specified in the interface document. This document
-gives what chip integration needs beyond them.
+four placed copies of the partition ``antenna_quad`` and the strip of shared
+logic, with all 14 SRAMs inside. The chip sees only the top's ports, which
+are specified in the interface document. This document gives what chip
+integration needs beyond them.
 
 Views
 -----
 
-``make views`` writes the hand-off views of both levels under
-``build/layout/``. They are built from the committed sources and are not
-kept in the repository.
+``make views`` writes the hand-off views under ``build/layout/`` from the
+committed sources. They are not kept in the repository. The views of
+release 1.0 are those of the clean-checkout run named in the README.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - ``riverbed_cpc``
-     - ``antenna_quad``
-   * - GDS
-     - ``riverbed_cpc/final.gds``, the four partitions merged
-     - ``antenna_quad/final.gds``
+     - File under ``build/layout/riverbed_cpc/``
+     - Checked by
+   * - assembled GDS, top cell ``riverbed_cpc`` with the four partitions
+       and every SRAM
+     - ``final.gds``
+     - ``gds_readback.rpt``: one top cell, bounding box equal to the die,
+       cell count, four ``antenna_quad`` and 14 SRAM instances, every cell
+       of the DEF drawn
    * - abstract
-     - ``riverbed_cpc/riverbed_cpc.lef``
-     - ``antenna_quad/antenna_quad.lef``
-   * - timing views
-     - ``riverbed_cpc/riverbed_cpc_{slow,typ,fast}.lib``
-     - ``antenna_quad/antenna_quad_{slow,typ,fast}.lib``
+     - ``riverbed_cpc.lef``
+     - ``lef_check.rpt``: outline, every port a pin on its edge,
+       supply pins on TopMetal2, obstructions over the outline
+   * - timing views at slow, typical and fast
+     - ``riverbed_cpc_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - each written in a session of its own for its corner
    * - netlist
-     - ``riverbed_cpc/final.v``
-     - ``antenna_quad/final.v``
+     - ``final.v``
+     - sign-off ``equiv`` and ``rtl``
    * - parasitics
-     - ``riverbed_cpc/final_{slow,typ,fast}.spef``
-     - ``antenna_quad/final_{slow,typ,fast}.spef``
-   * - constraints
-     - ``constraints/riverbed_cpc.func.sdc``, ``.shift.sdc``
-     - ``constraints/antenna_quad.func.sdc``, ``.shift.sdc``
+     - ``final_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - layout flow's extraction
+   * - constraints as the chip reads them
+     - ``riverbed_cpc.func.sdc``, ``riverbed_cpc.shift.sdc``
+     - ``sdc_readback.rpt``: read once on the routed netlist with no
+       message
 
-Each timing view is written in a session of its own for its corner, from
-the routed layout and its extracted parasitics, with constraints that leave
-out the driving cells of the ports.
+The timing views are written from the routed layout and its extracted
+parasitics, with constraints that leave out the ports' driving cells, so
+that no arc carries a driver of the slow library. The handed-over SDC is
+the top's own SDC with the reference register of each clock's port budgets
+written out by name (``u_combiner.finish_count[0]`` for ``clk`` and
+``u_ahb_crossing.core_data[12]`` for ``hclk``, the registers nearest the
+mean clock arrival at all three corners). It keeps every crossing exception
+with its reason.
+
+The partition's own views (GDS, LEF, Liberty, netlist, parasitics) lie
+under ``build/layout/antenna_quad/``. The chip does not need them.
 
 Outline and pins
 ----------------
 
-The die is about 4.35 x 1.51 mm, with the partitions along the north edge
-and the shared strip along the south. The sample ports of partition p lie on
-the north edge above ``u_quad<p>``. The snapshot input bus is spread over
-the whole west edge of the strip and the output bus over the whole east
-edge. The report, AHB, clock, reset and test ports lie on the south edge,
-with ``clk`` at its centre.
-
-Signals use Metal2 to TopMetal1. Power is carried on TopMetal2, whose straps
-are the block's supply pins (``VDD`` and ``VSS``). A chip grid should join
-them from above. Inside the block TopMetal2 joins the partitions' TopMetal1
-pins and the strip's own TopMetal1 straps down to its rails.
-
-Clocks and resets
------------------
-
-``clk`` (118 MHz) and ``hclk`` (50 MHz) are asynchronous. The insertion
-delay of ``clk`` to every register and SRAM clock pin, measured flat across
-both levels, is given by the latency table that ``make own-checks`` writes
-(``build/checks/clock/latency.rst``). The chip's clock tree should treat the
-block's ``clk`` pin as one sink with that insertion.
-
-``rst_n`` may be asserted and released at any time and must stay low for at
-least 16 ``clk`` cycles with both clocks running. ``hresetn`` must be
-released on an ``hclk`` edge, as AHB requires, and stay low for at least 4
-``hclk`` cycles. In operation ``test_mode`` and ``scan_en`` are held at 0.
-
-Test
-----
-
-Scan runs at 25 MHz with ``test_mode`` and ``scan_en`` held at 1. There are
-20 chains. ``scan_in[4p+k]`` and ``scan_out[4p+k]`` are chain k of partition
-p, bits 16 to 18 are the strip's ``clk`` chains and bit 19 its ``hclk``
-chain. Chain lengths are traced from the netlist by ``make check-scan``.
-The SRAMs' BIST ports are tied off inside their wrappers.
+The die is 4376.16 x 1512.00 um, with the four partitions along the north
+edge and the shared strip along the south. The sample ports of partition p
+lie on the north edge above ``u_quad<p>``. The snapshot input bus is spread
+over the west edge of the strip and the output bus over its east edge. The
+report, AHB, clock, reset and test ports lie on the south edge, with
+``clk`` at its centre. All 852 signal pins are on Metal3 or Metal4. The
+abstract obstructs Metal1 to TopMetal2 over the whole outline, so no chip
+wire may cross the block.
 
 Power
 -----
 
-The static IR-drop limit of 3% per rail is shared as 2.0% inside a
-partition and 1.0% at the top. The drops of both levels are added by
-``make check-ir-drop``.
+The block's supply pins are its TopMetal2 straps, which run east to west
+across the whole die, 5 um wide, VSS at y = 11.28 um and VDD at
+y = 31.28 um, repeated every 40 um (38 VSS and 37 VDD straps, and a
+2.5 um VDD strap along the north edge). Every strap ends on the west and
+the east edges. A chip grid joins them from a pad or bump layer above, or
+by its own TopMetal2 straps that continue the block's at the west and east
+edges. Inside the block the TopMetal2 straps join the partitions'
+TopMetal1 pins and the strip's TopMetal1 straps down to its Metal1 rails.
+
+The static drop limit is 3% of the supply per rail. Inside the block it is
+shared as 2.0% for a partition and 1.0% for the top, since the two drops
+add. Fed along all of its TopMetal2 straps, on the activity of the
+workload's measured window and at the worst corner, the block drops 0.880%
+on VDD (0.220% in a partition and 0.660% at the top) and 0.341% on VSS
+(``make check-ir-drop``, release run C2). The chip may therefore add up to
+2.1% on VDD and 2.6% on VSS at the straps. Feeding the straps only at their
+ends adds the drop along 4.4 mm of TopMetal2, which the block's checks do
+not measure.
+
+Clocks and resets
+-----------------
+
+``clk`` (118 MHz) and ``hclk`` (50 MHz) are asynchronous to each other.
+Each enters at its south-edge pin and drives the block's own trees. The
+chip's clock tree should treat each pin as one sink with the insertion that
+the block presents, which the timing views carry and which the latency
+table below gives per corner: about 4.1 ns at slow and 1.7 ns at fast on
+``clk``, and 2.0 ns and 0.8 ns on ``hclk``.
+
+.. include:: latency.rst
+
+``rst_n`` may be asserted at any time, independently of ``clk``, and is
+synchronized inside the block on assertion and release. ``hresetn`` is
+asserted at any time and released synchronously to ``hclk``, as AHB
+requires; its release is timed as an input against ``hclk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+   * - ``rst_n``
+     - 16 ``clk`` cycles, with ``clk`` and ``hclk`` running
+   * - ``hresetn``
+     - 4 ``hclk`` cycles, with ``clk`` and ``hclk`` running
+
+Both resets may be asserted together, in any order and overlap. In
+operation ``test_mode`` and ``scan_en`` are held at 0.
+
+Test
+----
+
+Scan shifts at 25 MHz on both clocks with ``test_mode`` and ``scan_en``
+held at 1, which opens every clock gate and takes both resets straight from
+their ports. There are 20 chains, each on its own clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Chain
+     - Clock
+     - Length (flip-flops)
+   * - ``scan_in[4p]``, ``scan_out[4p]``
+     - chain 0 of partition p (``u_quad<p>``)
+     - ``clk``
+     - 940
+   * - ``scan_in[4p+k]``, ``scan_out[4p+k]``, k = 1 to 3
+     - chain k of partition p
+     - ``clk``
+     - 941
+   * - ``scan_in[16]``, ``scan_out[16]``
+     - strip
+     - ``clk``
+     - 1003
+   * - ``scan_in[17]``, ``scan_in[18]`` and their outputs
+     - strip
+     - ``clk``
+     - 1004
+   * - ``scan_in[19]``, ``scan_out[19]``
+     - strip
+     - ``hclk``
+     - 199
+
+The lengths are traced from the routed netlists by ``make check-scan``,
+which also shifts a pattern through every chain. No chain inverts. The
+SRAMs are not on any chain, and their BIST ports are tied off inside their
+wrappers.
+
+Snapshot bus
+------------
+
+``snap_out_valid`` and ``snap_out_data`` repeat ``snap_in_valid`` and
+``snap_in_data`` three ``clk`` cycles later, through three register stages
+placed in columns across the strip. The bus enters on the west edge and
+leaves on the east edge, so that the chip can chain neighbouring blocks.
+Both sides are timed against ``clk`` with the port budgets of the
+handed-over SDC. A core reset clears the three valid stages.
+
+Metal fill
+----------
+
+Neither GDS has metal fill, and no decap or fill cell beyond the row
+fillers. Fill is left to the chip. The kit's density rules ask for each
+metal, over the chip, a density of 35% to 60% on Metal1 to Metal5 and 25% to
+70% on TopMetal1 and TopMetal2, and 25% to 75% in every 800 um window on
+Metal1 to Metal5. The block's own density per layer, measured on the
+assembled GDS by ``make metal-density``, is below every minimum but
+GatPoly's and above no maximum, so fill inside the block's outline can
+bring every layer within the rules.
+
+.. include:: metal_density.rst

@@ -101,8 +101,9 @@ its target from a copy of the partition netlist).
        their minimum lengths
    * - flat timing
      - ``check-flat-timing``
-     - with both levels as netlists, each with its parasitics, and the
-       ``func`` constraints, setup and hold meet at the slow and fast corners
+     - with both levels as netlists, each with its extracted parasitics,
+       setup and hold meet in ``func`` and in ``shift`` at the slow and fast
+       corners, one session for each mode and corner
    * - clock tree
      - ``check-clock-tree``
      - insertion at most 5.1 ns and skew at most 0.7 ns over every register
@@ -117,8 +118,34 @@ its target from a copy of the partition netlist).
        cell area at each level
    * - IR drop
      - ``check-ir-drop``
-     - the static drops of both levels add up to at most 3% of the supply on
-       VDD and VSS; each level's own share is judged by sign-off
+     - on the activity of the ``workload`` run simulated on the routed
+       netlists of both levels, each level's worst static drop over the
+       slow, typical and fast corners is within its share (2.0% partition,
+       1.0% top) and the two add up to at most 3% on VDD and on VSS; fails
+       where under 95% of a level's pins are annotated
+
+What release 1.0 ran
+--------------------
+
+The clean-checkout run C2 (``runs/release.rst``) ran, at both levels, every
+check of the sign-off command: bench, gate-level simulation from three
+random starts and from all ones, coverage, mutants, size, equivalence, the
+match with the RTL, structure, crossings, placement, macros, grid,
+routing, antenna, power, IR drop, DRC with the kit's extra rules at the
+top, LVS, corners, parasitics, slack, clocks, electrical, SDC, constraints,
+exceptions, levels, goals and record. It then ran every own check above
+and the generated tables, and R2 ran the release bars. The testbench in the
+four-state simulator (``make bench-four-state``) and ``make
+own-checks-bad`` were not part of C2; both were last run on this RTL and
+these checks before the release commit.
+
+Not run or not judged: metal density and fill (no fill is drawn, so the
+kit's density rules are not run, and the block's own density is reported
+in the integration notes), the SRAMs' insides (kit black boxes in DRC and
+LVS), equivalence with ``scan_en`` = 1, the top's timing flat in the
+sign-off command (it reads the partition's Liberty views, and flat timing
+is the own check's), ``[[fault]]`` and ``[[rebuilt]]`` entries (none are
+configured), and the typical corner in the own timing checks.
 
 Known weaknesses
 ----------------
@@ -133,7 +160,21 @@ Known weaknesses
   recursion-bound check. With the flag, the ``resets`` run passes from
   seeds 1 to 12. Nothing is checked by these assertions before the first
   reset.
-* The IR-drop sum uses the typical corner with default switching activity
-  and estimated wires, not the workload's activity.
+* The IR-drop check judges the workload's measured window (70 us of the
+  355 us run), whose power is about three times the whole run's average
+  that sign-off uses, and its grid model gives two to four times the
+  sign-off drop on the same activity. Both make it the more pessimistic
+  figure. In its model the top's worst spot is set by the strip's own
+  cells, and the partitions' power does not move it, because each copy is
+  fed directly from the TopMetal2 pins.
+* The own timing sessions read the layout flow's extraction and pick the
+  port budgets' reference registers from it, so their per-level slacks
+  differ from sign-off's by up to 0.12 ns (runs/paths.rst, Against
+  sign-off). Sign-off's figures are the ones signed off.
+* The request-payload exception at the top ends on the whole ``clk``
+  clock rather than on named registers. It reaches today only the 226
+  registers of the configuration engine that its reason covers
+  (runs/paths.rst, Exceptions), but a register added later on that path
+  would be excepted without notice.
 * Skew is measured as the spread of late arrivals, without the spread
   between early and late derates.
