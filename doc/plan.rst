@@ -403,7 +403,7 @@ otherwise x = X, y = Y and z = 0. Stage i, for i = 0 to 11:
 
 The phase error e of (t, a) is the final z as a 16-bit signed value, in
 2^-16 cycle, in [-0.5, 0.5) cycle. The slip flag of (t, a) is set when
-|e| >= 1/4 cycle, that is when e[15] differs from e[14].
+``|e|`` >= 1/4 cycle, that is when e[15] differs from e[14].
 
 Loop filter
 ~~~~~~~~~~~
