@@ -1,8 +1,8 @@
 Sign-off runs
 =============
 
-Every run of the sign-off command in this pass, partial ones and those that
-did not end included, with the commit of each.
+Every whole or partial run of the sign-off command towards release 1.0,
+those that did not end included, with the commit of each.
 
 .. list-table::
    :header-rows: 1
@@ -77,8 +77,27 @@ did not end included, with the commit of each.
        folder
      - whole run, ``-j 12 --record``
      - SIGNOFF PASS in 12 minutes (30 checks passed).
+   * - C1
+     - both, ``369a606``
+     - ``make signoff`` from a fresh clone: whole runs, ``-j 8``
+     - SIGNOFF PASS at both levels (30 and 31 checks passed, ``goals``
+       and ``record`` among them).
+   * - R1
+     - both, ``369a606``
+     - ``--release`` on C1's build
+     - SIGNOFF PASS at both levels.
+   * - C2
+     - both, ``687e51e``
+     - ``make signoff`` from a fresh clone: whole runs, ``-j 8``
+     - SIGNOFF PASS at both levels (30 and 31 checks passed).
+   * - R2
+     - both, ``687e51e``
+     - ``make release`` on C2's build
+     - SIGNOFF PASS at both levels.
 
-W9 and W12 are the sign-off of the design: W9 of the partition at commit
+Release 1.0 is signed off by C2 and R2, on commit ``687e51e``, whose
+record, figures and notes are in ``runs/release.rst``. Before it, W9 and
+W12 were the sign-off of the design: W9 of the partition at commit
 ``8bb8493`` and W12 of the top at ``b53ce50``, which changes only the top's
 sign-off configuration. W9 and W10 are the sign-off of commit ``8bb8493``; ``runs/signoff.csv`` is
 written by those two runs (``signoff run ... --record``), and W7 and W8 wrote

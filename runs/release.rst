@@ -1,0 +1,241 @@
+Clean-checkout runs and release 1.0
+===================================
+
+Release 1.0 is signed off by one ``make signoff`` run from a fresh clone
+with an empty build folder (C2), followed by ``make release`` on the same
+build (R2), both on commit ``687e51e``. The same two steps on commit
+``369a606`` (C1 and R1) came first, to find any step that differed from the
+whole runs W9 and W12 in a working build folder. None did.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Command
+     - Wall time
+     - Outcome
+   * - C1
+     - ``369a606``
+     - ``make signoff`` in a fresh clone, 8 layout threads, ``-j 8``
+     - 1816 s
+     - SIGNOFF PASS at both levels (30 and 31 checks passed); own checks 7
+       of 7 (flat timing then in ``func`` only, IR drop on default
+       activity)
+   * - R1
+     - ``369a606``
+     - ``signoff run --release`` at both levels on C1's build
+     - 928 s
+     - SIGNOFF PASS at both levels
+   * - C2
+     - ``687e51e``
+     - ``make signoff`` in a fresh clone, 8 layout threads, ``-j 8``
+     - 3290 s
+     - SIGNOFF PASS at both levels (30 and 31 checks passed); own checks 7
+       of 7; generated tables and pictures written
+   * - R2
+     - ``687e51e``
+     - ``make release`` on C2's build
+     - 888 s
+     - SIGNOFF PASS at both levels with the release bars (30 and 31
+       checks passed)
+
+C2's time splits, by the times of its files, into 7 minutes of synthesis
+and layout of both levels with their views and hand-over checks, 12 and 14
+minutes of the partition's and the top's sign-off runs, 18 minutes of own
+checks (15 of them in building the gate-level simulator for the IR check,
+which compiles the flat netlist in one compiler process) and 5 minutes of
+generated tables, the layer density most of it.
+
+Reproducibility
+---------------
+
+The final DEF, netlist, GDS, LEF and Liberty views of both levels in C1 and
+C2 are byte-identical to each other and to those of the working build that
+W9 and W12 judged, which was laid out with 6 threads where C1 and C2 used
+8. Every figure of the sign-off command is the same in W9, W12, C1 and C2,
+and the ``record`` check passes against ``runs/signoff.csv``. The two
+pictures that C2 drew are byte-identical to the committed ones, and the
+worst-path tables equal those of ``runs/paths.rst``.
+
+One step was redone needlessly on every ``make`` before C2: the partition's
+ECO stage, which passes the routed layout on unchanged, copied it with the
+routed stage's file time, so make found it older than its stamp. Commit
+``e44a1f3`` gives the copy the time of the run; the layouts did not change.
+
+Sign-off figures of C2
+----------------------
+
+::
+
+    SIGNOFF PASS antenna_quad: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    figures: bench_symbol_cycles=572 synth_cells=18352 die_area_um2=1.2779e+06
+      core_area_um2=1.2584e+06 cell_area_um2=4.1043e+05 wire_length_um=8.8601e+05
+      power_mw=9.1882 period_ns=8.47 setup_slack_ns=0.93719 hold_slack_ns=0.1105
+      timed_endpoints=15706 exceptions=4 excepted_endpoints=0
+
+    SIGNOFF PASS riverbed_cpc: 31 passed; not applicable: frozen, rebuilt, faults
+    figures: bench_symbol_cycles=572 synth_cells=12233 die_area_um2=6.6168e+06
+      core_area_um2=6.5692e+06 cell_area_um2=3.7529e+05 wire_length_um=3.7469e+06
+      power_mw=59.73 period_ns=8.47 setup_slack_ns=0.11661 hold_slack_ns=0.14414
+      timed_endpoints=16644 exceptions=26 excepted_endpoints=1178 max_delays_ns=38
+
+``goals`` passes at both levels (the outline's die area) and ``levels`` at
+the top reads C2's own partition report. No ``[[fault]]`` or
+``[[rebuilt]]`` entry is configured, so those checks are not applicable.
+
+Notes printed by C2
+-------------------
+
+Every note of both levels, grouped by check. Each says what the command
+left out or estimated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Note
+   * - ``size`` (top)
+     - cells inside ``antenna_quad`` are not counted
+   * - ``structure`` (top)
+     - unread inputs that are listed: 1 (``ahb_trans[0]``)
+   * - ``crossings``
+     - mode ``shift`` only shifts scan chains, and was not searched; an
+       input that the SDC times against a clock is taken as synchronous
+       unless a ``[[crossing]]`` names it; (top) structure only: Gray
+       coding, pulse widths and the data's stability are left to the bench
+   * - ``equiv``, ``rtl``
+     - compared only with ``scan_en`` = 0; outputs not compared:
+       ``scan_out[0]`` to ``[3]`` (partition), ``[0]`` to ``[19]`` (top);
+       not a full proof: 151 of 11,984 compare points of the partition
+       (``u_filter.ki_high[10]`` and 150 more) and 20 of 11,122 of the top
+       (``u_cross_aiding.term[0]`` and 19 more) rest on 20,000 random
+       cycles
+   * - ``corners``
+     - ``IHP_rcx_patterns.rules`` is nominal only: max and min RC are its
+       capacitance times 1.12 and 0.88
+   * - ``slack`` (top)
+     - timed by the project's Liberty views as given, not flat:
+       ``antenna_quad``
+   * - ``routing``
+     - the router's checker skips some LEF58_ENCLOSURE rules of the LEF;
+       nets with a non-default rule were held to the LEF's spacing, not to
+       that rule's
+   * - ``macros``
+     - the SRAM type not placed at a level (256x32 in the partition, 512x32
+       at the top) had its views not compared
+   * - ``bench`` (partition)
+     - tested through a level above, as ``riverbed_tb.dut.u_quad0`` to
+       ``u_quad3``
+   * - ``power``
+     - activity comes from a run without cell delays, so glitch power is
+       left out; (top) each ``antenna_quad`` counts with the 9.188 mW of its
+       own run
+   * - ``ir``
+     - static, with ideal supplies: VDD and VSS over their 63 pin shapes
+       each on TopMetal1 (partition), and over 112 and 114 pin shapes on
+       TopMetal2 (top)
+   * - ``mutants``
+     - (partition) 12 set aside by rule, without proof, and redrawn, each
+       changing only a RAM's idle pins, unused reads, order of words or scan
+       mode; survivors 8 (``u_config.pending`` stuck at 0), 103 and 104
+       (partition) and 23 (top), as in ``runs/mutants.rst``
+   * - ``drc``, ``lvs``
+     - black boxes, not checked inside: the kit's SRAMs, and at the top
+       ``antenna_quad`` (passed in its own run of C2); density was not
+       checked
+
+R2 printed the same notes, and in addition that the kit's extra DRC rules
+were not run, since a release of over 10,000 cells leaves them out. C2 ran
+them at the top.
+
+Own checks of C2
+----------------
+
+::
+
+    own-checks: PASS check-scan in 37 s
+        scan_chains: PASS antenna_quad, 4 chains, 3763 of 3763 flops traced
+        scan_shift: PASS antenna_quad (antenna_quad, 4 chains, 1005 cycles)
+        scan_chains: PASS riverbed_cpc, 20 chains, 3210 of 3210 flops traced
+        scan_shift: PASS riverbed_cpc (riverbed_cpc, 20 chains, 1068 cycles)
+    own-checks: PASS check-reset-state in 0 s
+        reset_state: PASS 400 clk and 400 hclk cycles after reset, every control output known
+    own-checks: PASS check-flat-timing in 10 s
+        flat_timing: PASS func slow setup (worst 0.230), hold (worst 0.237)
+        flat_timing: PASS func fast setup (worst 1.884), hold (worst 0.045)
+        flat_timing: PASS shift slow setup (worst 0.331), hold (worst 0.237)
+        flat_timing: PASS shift fast setup (worst 1.884), hold (worst 0.045)
+    own-checks: PASS check-clock-tree in 9 s
+    own-checks: PASS check-utilization in 1 s
+        utilization: PASS antenna_quad 52.7 % (cells 410426 um2, SRAMs 252620 um2, core 1258424 um2)
+        utilization: PASS riverbed_cpc channels 19.68 um, 20.16 um, 20.16 um (at most 30.0 um)
+    own-checks: PASS check-hold-cells in 1 s
+        hold_cells: PASS antenna_quad 474 hold cells, 5193 of 410426 um2, 1.27 %
+        hold_cells: PASS riverbed_cpc 1341 hold cells, 13980 of 375287 um2, 3.73 %
+    own-checks: PASS check-ir-drop in 1014 s
+        activity: PASS +test=workload +seed=1 on both routed netlists: FIGURE symbol_cycles 572 BENCH PASS
+        ir_sum: PASS antenna_quad VDD 0.220 % at fast, VSS 0.107 % at slow (share 2.0 %)
+        ir_sum: PASS riverbed_cpc VDD 0.660 % at slow, VSS 0.234 % at slow (share 1.0 %)
+        ir_sum: PASS both levels together on the workload's activity VDD 0.880 %, VSS 0.341 % (limit 3.0 %)
+    7 passed, 0 failed
+
+The flat timing lines are shortened here (each also gives zero WNS and TNS
+and the parasitics it read, extracted at each corner from both levels'
+final layouts).
+
+On C2's build, after R2, ``make own-checks-bad``, ``latency-table-bad``,
+``port-budgets-bad`` and ``handoff-checks-bad`` each saw every check refuse
+its bad input, and ``make bench-four-state`` passed all runs in the
+four-state simulator (57 s together). The second case of
+``port-budgets-bad`` failed there on the missing flat tables before it
+reached the sign-off reader it was meant to test; commit ``234e537``
+gives it good flat tables, and it then fails in the sign-off reader.
+
+Static IR drop, before and after
+--------------------------------
+
+The IR check now annotates each level with the activity of the
+``workload`` run's measured window (70 us), simulated on both routed
+netlists, and uses each level's extracted parasitics at every corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Default activity, typical (earlier check)
+     - Workload, slow
+     - Workload, typical
+     - Workload, fast
+   * - partition, VDD / VSS
+     - 0.520% / 0.354%, 70.87 mW
+     - 0.211% / 0.107%, 22.16 mW
+     - 0.214% / 0.104%, 26.99 mW
+     - 0.220% / 0.107%, 33.65 mW
+   * - top, VDD / VSS
+     - 0.428% / 0.233%, 320.50 mW
+     - 0.660% / 0.234%, 113.21 mW
+     - 0.596% / 0.214%, 137.10 mW
+     - 0.537% / 0.195%, 169.30 mW
+   * - sum of the worst corners, VDD / VSS
+     - 0.947% / 0.587%
+     - 0.880% / 0.341%
+     -
+     -
+
+The top's power includes the four partition copies, each at the power of
+its own activity (the copies differ by under 0.3%). 98.9% of the
+partition's pins and 96.7% of the top's are annotated from the run; the
+rest are pins of the ungated clock trees, which take the clock's activity.
+Sign-off's ``ir`` check, on the whole run's average activity, reads
+0.088% VDD at the partition and 0.142% at the top.
+
+Generated tables
+----------------
+
+C2's ``make handoff-tables`` wrote ``doc/latency.rst`` (every clock pin of
+the partitions and SRAMs within 4.065 to 4.309 ns at slow),
+``doc/port_budgets.rst`` (every port group with positive slack at its
+budget in the partition's sign-off run and flat), ``doc/metal_density.rst``
+and both pictures, and the tables of ``runs/paths.rst``, all committed
+from that run.
