@@ -12,7 +12,9 @@ Views
 
 ``make views`` writes the hand-off views under ``build/layout/`` from the
 committed sources. They are not kept in the repository. The views of
-release 1.0 are those of the clean-checkout run named in the README.
+release 1.0 are those that ``make views`` wrote in the clean-checkout run
+C2 of commit ``687e51e`` (``runs/release.rst``), where every check in the
+table below passed.
 
 .. list-table::
    :header-rows: 1
