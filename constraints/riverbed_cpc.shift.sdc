@@ -44,13 +44,19 @@ set_output_delay {*}$fabric -min 0.0 [get_ports {ahb_readyout ahb_resp ahb_rdata
 # fabric to core crossing
 # request and host reset state enter two-stage synchronizers, and the payload registers hold
 # still from one hclk edge before the request until the acknowledge, so each path is bounded
-# to less than a clk period and its hold check is dropped
+# to less than a clk period and its hold check is dropped; the payload paths end only on the
+# engine registers that load in the idle state on the synchronized request, so that any other
+# clk register they reach is timed
 set request_sync [get_cells u_ahb_crossing.u_request_sync.first*]
 set request_payload [get_cells {u_ahb_crossing.core_write* u_ahb_crossing.core_address* u_ahb_crossing.core_data*}]
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks hclk] -to $request_sync
 set_false_path -hold -from [get_clocks hclk] -to $request_sync
-set_max_delay 8.0 -ignore_clock_latency -from $request_payload -to [get_clocks clk]
-set_false_path -hold -from $request_payload -to [get_clocks clk]
+set request_capture [get_cells {u_config_engine.state* u_config_engine.done* u_config_engine.loop_kp*
+    u_config_engine.loop_ki* u_config_engine.aid_gain* u_config_engine.track_enable*
+    u_config_engine.table_loop_state* u_config_engine.table_write* u_config_engine.table_partition*
+    u_config_engine.cfg_addr* u_config_engine.cal_address* u_config_engine.cfg_wdata* u_config_engine.read_data*}]
+set_max_delay 8.0 -ignore_clock_latency -from $request_payload -to $request_capture
+set_false_path -hold -from $request_payload -to $request_capture
 
 # host reset state
 # the inverted hresetn enters a two-stage synchronizer of the core clock; its bound counts from
@@ -60,10 +66,12 @@ set_max_delay 13.0 -ignore_clock_latency -from [get_ports hresetn] -to $host_res
 set_false_path -hold -from [get_ports hresetn] -to $host_reset_sync
 # core to fabric crossing
 # acknowledge and core reset state enter two-stage synchronizers, and the read data register
-# holds still while the acknowledge crosses, so each path is bounded and its hold check is dropped
+# holds still while the acknowledge crosses, so each path is bounded and its hold check is dropped;
+# the read data paths end only on the slave registers that load it once the acknowledge has crossed
 set fabric_syncs [get_cells {u_ahb_crossing.u_acknowledge_sync.first* u_ahb_crossing.u_core_busy_sync.first*}]
 set read_payload [get_cells u_config_engine.read_data*]
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk] -to $fabric_syncs
 set_false_path -hold -from [get_clocks clk] -to $fabric_syncs
-set_max_delay 8.0 -ignore_clock_latency -from $read_payload -to [get_clocks hclk]
-set_false_path -hold -from $read_payload -to [get_clocks hclk]
+set read_capture [get_cells {u_ahb_slave.ahb_rdata* u_ahb_slave.read_holding*}]
+set_max_delay 8.0 -ignore_clock_latency -from $read_payload -to $read_capture
+set_false_path -hold -from $read_payload -to $read_capture
