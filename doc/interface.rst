@@ -310,6 +310,13 @@ Register map
      - RO
      - 0
      - [15:0] dropped reports, saturating
+   * - 0x003C
+     - ``QUEUE_LEVEL``
+     - RW
+     - 0
+     - [6:0] reports held in the queue, [22:16] highest level since the
+       core reset or the last write of this register; a write sets
+       [22:16] to the level and stores no data
    * - 0x0040 + 4p
      - ``SAMPLE_REFUSED_p``
      - RO
@@ -335,6 +342,63 @@ Register map
 Unused register bits read 0 and ignore writes. Registers reset with the
 core reset; the tables keep their contents through it. The tables have
 random contents after power-up.
+
+Queue level
+~~~~~~~~~~~
+
+``QUEUE_LEVEL`` lets the host watch the report backlog build before any
+report is lost. Bits [6:0] give the number of whole reports in the queue:
+the words that the queue holds (written to the SRAM, still to be written,
+or waiting in the output stage) divided by four and rounded down. A report
+counts from the cycle after it is accepted until its first word is taken
+from the port, so the level rises by one in the cycle after a report is
+accepted and falls by one in the cycle after the first word of a report is
+taken. A dropped report never counts. The level runs from 0 to 64. With
+``report_ready`` held low it reaches 64 at the 64th report of a backlog and
+stays there while later reports are dropped.
+
+Bits [22:16] hold the highest level of every ``clk`` cycle since the core
+reset or since the cycle in which the last write of ``QUEUE_LEVEL`` was
+applied, that cycle and the next included. A report accepted or a word
+taken in the write's own cycle changes the level in the next cycle, so the
+write meets it as the table below gives. A read returns the level of the cycle in
+which the ``clk`` side takes the read, with [22:16] counting that cycle
+too, so [22:16] is never below [6:0]. A write stores none of its data. It
+is posted and takes the crossing like any register write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - write applied in a cycle in which no report is accepted and no first
+       word is taken
+     - [22:16] becomes the level
+   * - write applied in the cycle in which a report is accepted
+     - [22:16] becomes the level with that report, one above the level of
+       the cycle
+   * - write applied in the cycle in which the first word of a report is
+       taken
+     - [22:16] becomes the level of the cycle, with that report still
+       counted
+   * - write applied in a cycle in which a report is accepted and a first
+       word is taken
+     - [22:16] becomes the level of the cycle, which does not change
+   * - ``rst_n`` alone, in mid-traffic
+     - the queue is emptied and both fields read 0 from the cycle the core
+       reset reaches the queue; reads get ERROR until ``STATUS`` bit 0
+       reads 0
+   * - first read after the core reset ends
+     - returns 0 in both fields, unless a report has been accepted since
+   * - ``hresetn`` alone, in mid-traffic
+     - both fields keep counting; a ``QUEUE_LEVEL`` write in the crossing
+       is applied or dropped as the reset table gives
+   * - first read after ``hresetn`` rises
+     - waits until the ``clk`` side is idle and returns the level and the
+       highest level since the core reset or the last write that was
+       applied
+   * - both resets
+     - as the core reset alone
 
 Crossing and ordering
 ~~~~~~~~~~~~~~~~~~~~~

@@ -509,6 +509,17 @@ dropped. The SRAM takes at most one access a cycle, and writes take
 precedence over reads, so the queue does not grow while ``report_ready`` is
 high. The loop never waits for the report port.
 
+From release 1.1 the queue also gives its level, the number of whole
+reports that it holds: the words in the SRAM, the words of the accepted
+report still to be written and the words in the output stage, summed and
+divided by four, rounded down. The sum is taken from the queue's own
+pointers and counts (``stored``, ``held`` and the write phase), so the
+level needs no register of its own. At an accept the SRAM holds at most
+252 words and the output stage at most 3, so the level never exceeds 64.
+The configuration engine keeps the highest level in a 7-bit register, which
+a write of ``QUEUE_LEVEL`` loads with the level of the write's cycle
+(interface reference, Queue level).
+
 Partition units
 ---------------
 
@@ -691,10 +702,11 @@ Top units
      - phase inputs, calibration sets, differences, report words
    * - report queue
      - ``report_queue``
-     - SRAM FIFO, output stage, drop count
+     - SRAM FIFO, output stage, drop count, level
    * - configuration engine
      - ``config_engine``
-     - registers, shadows, table accesses outside the window (``clk``)
+     - registers, shadows, highest queue level, table accesses outside
+       the window (``clk``)
    * - AHB slave
      - ``ahb_slave``
      - AHB-Lite protocol, ID and status, holding registers (``hclk``)
@@ -1045,6 +1057,29 @@ the logic was ``DEROTATOR_STAGES`` = 10 at commit ``5794214``; commit
 synthesized netlists are byte-identical to those of ``5794214``. A later
 change to the RTL needs a reason from a report, a review finding or a
 failing test, and its commit names it.
+
+Release 1.1 change
+~~~~~~~~~~~~~~~~~~
+
+The freeze is lifted for one change alone, ``QUEUE_LEVEL`` at 0x003C. The
+host could see lost reports only after the loss (``REPORT_DROPS``), and
+needs the backlog as it builds to size its read-out. The change touches the
+report queue (the level), the configuration engine (the highest level, the
+register read and write) and the AHB slave's address decode (0x003C becomes
+a read-write register). No port, partition, other register or cycle of the
+report stream changes, so the partition keeps release 1.0's layout.
+
+The change is made as an ECO on release 1.0's routed top. The RTL and the
+flow of release 1.0 stay as they are, so that make rebuilds the start
+database from them. The RTL, model, testbench and constraint changes are
+patches in ``eco/``, which make applies to a copy of those folders. A
+scripted stage then carries the change into the routed top: the new RTL is
+synthesized with the same script, the fan-in cones of the changed registers
+are copied into the routed database, the dead gates are swept, and only the
+new cells are placed, stitched into a scan chain of the strip, clocked from
+the tree of their neighbours, repaired and routed. The flops added are the
+seven of the highest level, on the ungated ``clk`` beside the configuration
+engine's registers.
 
 Outline
 ~~~~~~~
