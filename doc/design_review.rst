@@ -220,3 +220,100 @@ Changes to the architecture
        enable write racing a start is used by that start or the next, never
        by half of it.
      - held
+
+Release 1.1 change
+------------------
+
+The ``QUEUE_LEVEL`` change was given, with the requirements and nothing
+else, to a reviewer who had no part in it. The reviewer worked the level at
+a full queue with drops, a write meeting an accepted report and a taken
+word, each reset alone in mid-traffic, the crossing's hold-still rule for
+the new read data, scan and clocking of the new flops and the ECO's place
+in the strip, partly in simulation of the report queue, engine, slave and
+crossing with simple stand-ins for the SRAM and synchronizers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Q1
+     - The drop rule counts SRAM words alone. A report accepted at level 63
+       (252 words stored, 3 held) raises the level to 64; two words taken
+       in write cycles bring it back to 63 with 253 words stored, and the
+       next report is dropped while both fields read 63.
+     - medium
+     - The interface reference states the rule: a report arriving at 62 or
+       less is always kept, at 64 always dropped, and at 63 kept only if
+       three words are held.
+     - interface reference, Queue level; bench run ``queue_level`` (backlog
+       with drops)
+   * - Q2
+     - ``rst_n`` falls after the ``clk`` side has taken a read and raised
+       its acknowledge. The slave sees the acknowledge before the core
+       reset state and answers OKAY with the values read before the reset,
+       where the reset table said ERROR.
+     - medium
+     - The reset table states that such a read completes OKAY with the
+       values of the cycle in which it was taken. The behaviour is that of
+       release 1.0.
+     - interface reference, Resets
+   * - Q3
+     - ``rst_n`` reaches the core registers 3 ``clk`` cycles after the core
+       reset state leaves for the ``hclk`` side, whose synchronizer takes
+       40 to 60 ns. A write whose address phase falls in between is answered
+       OKAY and lost, so a transfer is accepted while the logic behind it is
+       in reset.
+     - serious
+     - Not fixed. The fault is in release 1.0's reset pipeline, and release
+       1.1 changes nothing but ``QUEUE_LEVEL``. The fix is to let the core
+       reset state lead the reset nets by at least 8 ``clk`` cycles, in a
+       later release.
+     - open; listed in the verification document
+   * - Q4
+     - The new ``queue_high_water`` flops load the request payload in the
+       idle state on the synchronized request. Left out of the payload
+       exception, the path is timed as an ordinary ``hclk`` to ``clk`` path
+       and fails; under the whole-clock end of release 1.0 it would have
+       been excepted without notice.
+     - serious
+     - The payload exceptions end on named registers, and the change's
+       constraints add ``u_config_engine.queue_high_water*`` with the same
+       reason.
+     - ``make exception-reach`` on the changed layout; sign-off timing
+   * - Q5
+     - The fan-in cones of ``read_data`` reach the partitions'
+       ``cfg_rdata`` pins, so the ECO re-places gates on paths whose port
+       budgets and flat timing were closed in release 1.0.
+     - medium
+     - Nets of the new cones that equal nets of the start are taken from
+       the start database, proved equal by a solver, so that only the
+       changed gates are copied. The changed top is judged by sign-off's
+       timing with the partition's views, by flat timing over both levels,
+       and by the port-budget table.
+     - sign-off of the changed top; flat timing; port-budget table
+   * - Q6
+     - A read 27.8 ns after the core leaves reset is answered ERROR, so
+       "the first read after the core reset ends" could not return 0.
+     - low
+     - The table names the first read after ``STATUS`` bit 0 reads 0.
+     - bench run ``queue_level``
+   * - Q7
+     - The definition of the level left out words read from the SRAM but
+       not yet in the output stage, and the plan gave the output stage as
+       two registers but counted three words.
+     - low
+     - Both documents count every word of an accepted report not yet taken
+       from the port, with ``held`` covering the read in flight, the
+       capture register and the two output registers.
+     - interface reference and plan, Report queue
+   * - Q8
+     - A 10-bit sum whose top and low bits were unused raised a lint
+       warning that release 1.0 did not have.
+     - low
+     - The level is computed in one 9-bit expression.
+     - sign-off ``design`` check

@@ -348,14 +348,21 @@ Queue level
 
 ``QUEUE_LEVEL`` lets the host watch the report backlog build before any
 report is lost. Bits [6:0] give the number of whole reports in the queue:
-the words that the queue holds (written to the SRAM, still to be written,
-or waiting in the output stage) divided by four and rounded down. A report
+the words of accepted reports not yet taken from the port (in the SRAM,
+still to be written, read from it or waiting in the output stage), divided
+by four and rounded down. A report
 counts from the cycle after it is accepted until its first word is taken
 from the port, so the level rises by one in the cycle after a report is
 accepted and falls by one in the cycle after the first word of a report is
 taken. A dropped report never counts. The level runs from 0 to 64. With
 ``report_ready`` held low it reaches 64 at the 64th report of a backlog and
 stays there while later reports are dropped.
+
+The drop rule counts the words in the SRAM alone, so the level tells the
+host how close the queue is to a loss as follows. A report that arrives at
+a level of 62 or less is always kept, and one that arrives at 64 is always
+dropped. At 63 it is kept only if the output stage holds three words, so
+a report can be lost while both fields read 63.
 
 Bits [22:16] hold the highest level of every ``clk`` cycle since the core
 reset or since the cycle in which the last write of ``QUEUE_LEVEL`` was
@@ -388,7 +395,7 @@ is posted and takes the crossing like any register write.
      - the queue is emptied and both fields read 0 from the cycle the core
        reset reaches the queue; reads get ERROR until ``STATUS`` bit 0
        reads 0
-   * - first read after the core reset ends
+   * - first read after ``STATUS`` bit 0 reads 0 again
      - returns 0 in both fields, unless a report has been accepted since
    * - ``hresetn`` alone, in mid-traffic
      - both fields keep counting; a ``QUEUE_LEVEL`` write in the crossing
@@ -456,7 +463,9 @@ Resets
      - the core leaves reset five cycles later; ``STATUS`` bit 0 clears
        within four ``hclk`` cycles after that
    * - ``rst_n`` low during a crossing read
-     - the read is answered ERROR
+     - the read is answered ERROR, unless the ``clk`` side took it before
+       the core reset reached the engine; it then completes OKAY with the
+       values of the cycle in which it was taken
    * - ``rst_n`` low during a posted write
      - the write may or may not reach a table; registers are reset anyway
    * - ``hresetn`` low

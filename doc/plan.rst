@@ -511,11 +511,13 @@ high. The loop never waits for the report port.
 
 From release 1.1 the queue also gives its level, the number of whole
 reports that it holds: the words in the SRAM, the words of the accepted
-report still to be written and the words in the output stage, summed and
-divided by four, rounded down. The sum is taken from the queue's own
-pointers and counts (``stored``, ``held`` and the write phase), so the
-level needs no register of its own. At an accept the SRAM holds at most
-252 words and the output stage at most 3, so the level never exceeds 64.
+report still to be written and the words read from the SRAM but not yet
+taken from the port (``held``, at most 3 across the read in flight, the
+capture register and the two output registers), summed and divided by
+four, rounded down. The sum is taken from the queue's own pointers and
+counts (``stored``, ``held`` and the write phase), so the level needs no
+register of its own. At an accept the SRAM holds at most 252 words and at
+most 3 are held, so the level never exceeds 64.
 The configuration engine keeps the highest level in a 7-bit register, which
 a write of ``QUEUE_LEVEL`` loads with the level of the write's cycle
 (interface reference, Queue level).
