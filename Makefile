@@ -8,7 +8,7 @@ PDK_ROOT ?= /opt/pdk
 LEVELS := antenna_quad riverbed_cpc
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
 
-.PHONY: FORCE synth synth-counts equivalence equivalence-placed early signoff-ci signoff release handoff-tables views ci
+.PHONY: FORCE synth synth-counts equivalence equivalence-placed early signoff-ci signoff release release-layout handoff-tables views ci
 
 # a stamp that is rewritten only when the hash of its files and words changes, so that a stage
 # reruns on a change of content and never on a touched file alone
@@ -39,15 +39,18 @@ equivalence-placed: $(EQUIVALENCE_PLACED)
 # sign-off of the sources at both levels side by side, mutants and coverage included
 CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
 
-signoff-ci:
+# release 1.0's two levels and release 1.1's changed top, whose sources are the patched copy
+CI_CONFIGS := $(LEVELS) riverbed_cpc_eco
+
+signoff-ci: change-source
 	mkdir -p $(BUILD)/signoff-ci
 	status=0; \
-	for level in $(LEVELS); do \
-		signoff run -j 4 signoff/$$level.toml --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff-ci/$$level \
-			> $(BUILD)/signoff-ci/$$level.log 2>&1 & \
+	for config in $(CI_CONFIGS); do \
+		signoff run -j 4 signoff/$$config.toml --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff-ci/$$config \
+			> $(BUILD)/signoff-ci/$$config.log 2>&1 & \
 	done; \
-	for level in $(LEVELS); do wait -n || status=1; done; \
-	cat $(foreach level,$(LEVELS),$(BUILD)/signoff-ci/$(level).log); \
+	for config in $(CI_CONFIGS); do wait -n || status=1; done; \
+	cat $(foreach config,$(CI_CONFIGS),$(BUILD)/signoff-ci/$(config).log); \
 	exit $$status
 
 # the partition is judged on its placed layout, the top on its netlist until CI places it
@@ -57,20 +60,49 @@ early: $(QUAD_PLACED_DEF) $(BUILD)/synth/riverbed_cpc/riverbed_cpc.v
 	signoff run -j 4 signoff/riverbed_cpc.toml --early $(BUILD)/synth/riverbed_cpc/riverbed_cpc.v --out $(BUILD)/early/riverbed_cpc || status=1; \
 	exit $$status
 
+# release 1.1 is the partition of release 1.0 and the top with the functional change, which an ECO
+# makes on release 1.0's routed top; the own checks and tables read them through a folder of links
+RELEASE_CONFIGS := antenna_quad riverbed_cpc_eco
+RELEASE_LAYOUT := $(BUILD)/release_layout
+RELEASE_CHECKS := CHECK_LAYOUT=$(abspath $(RELEASE_LAYOUT)) CHECK_CONSTRAINTS=$(BUILD)/eco/src/constraints \
+	CHECK_DESIGN_FILE=designs/riverbed_cpc_eco.json PATHS_RECORDED_AS=riverbed_cpc=riverbed_cpc_eco
+
+release-layout: layout-final change-layout
+	mkdir -p $(RELEASE_LAYOUT)
+	ln -sfn $(abspath $(BUILD)/layout/antenna_quad) $(RELEASE_LAYOUT)/antenna_quad
+	ln -sfn $(abspath $(BUILD)/layout/riverbed_cpc_eco) $(RELEASE_LAYOUT)/riverbed_cpc
+
+# the frozen table of the changed top, written from the change stages' record and committed; the
+# check refuses a build whose record differs from the committed table
+FROZEN_TABLE := signoff/riverbed_cpc_eco.frozen.toml
+FROZEN_ARGS = --start build/layout/riverbed_cpc/final.def --new-flops 'u_config_engine.queue_high_water*' \
+	$(CHANGE)/change.txt $(CHANGE)/change_repair.txt
+
+.PHONY: frozen-table frozen-table-check
+
+frozen-table: $(CHANGE)/final.odb
+	python3 scripts/frozen_table.py $(FROZEN_ARGS) --out $(FROZEN_TABLE)
+
+frozen-table-check: $(CHANGE)/final.odb
+	python3 scripts/frozen_table.py $(FROZEN_ARGS) --out $(CHANGE)/frozen.toml
+	cmp $(CHANGE)/frozen.toml $(FROZEN_TABLE) || { echo "frozen-table-check: the change's record differs from $(FROZEN_TABLE)"; exit 1; }
+
 # the partition first, since the top's check of levels reads its report
-signoff: layout-final views
+signoff: release-layout views
 	status=0; \
-	signoff run -j 8 signoff/antenna_quad.toml || status=1; \
-	signoff run -j 8 signoff/riverbed_cpc.toml || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory handoff-tables || status=1; \
+	$(MAKE) --no-print-directory frozen-table-check || status=1; \
+	for config in $(RELEASE_CONFIGS); do \
+		signoff run -j 8 signoff/$$config.toml || status=1; \
+	done; \
+	$(MAKE) --no-print-directory own-checks $(RELEASE_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory handoff-tables $(RELEASE_CHECKS) || status=1; \
 	exit $$status
 
 # the release bars of both levels on the build that signoff made
-release: layout-final views
+release: release-layout views
 	status=0; \
-	for level in $(LEVELS); do \
-		signoff run -j 8 signoff/$$level.toml --release --out $(BUILD)/release/$$level || status=1; \
+	for config in $(RELEASE_CONFIGS); do \
+		signoff run -j 8 signoff/$$config.toml --release --out $(BUILD)/release/$$config || status=1; \
 	done; \
 	exit $$status
 
@@ -84,7 +116,7 @@ handoff-tables:
 	exit $$status
 
 # hand-off views of both levels: GDS, LEF, Liberty of each corner, netlist, SPEF of each corner, SDC
-views: $(QUAD_FINAL_VIEWS) $(QUAD_VIEWS) $(TOP_FINAL_VIEWS) $(TOP_VIEWS)
+views: $(QUAD_FINAL_VIEWS) $(QUAD_VIEWS) $(CHANGE_FINAL_VIEWS) $(CHANGE_VIEWS)
 	@printf '%s\n' $^
 
 # every step that CI runs, in order; each runs even if an earlier one failed

@@ -1,4 +1,5 @@
 set root [file dirname [file dirname [file normalize [info script]]]]
+set constraints [expr {[info exists ::env(CHECK_CONSTRAINTS)] ? [file normalize $::env(CHECK_CONSTRAINTS)] : "$root/constraints"}]
 source $root/flow/common/kit.tcl
 
 set level $::env(EXCEPTIONS_LEVEL)
@@ -6,7 +7,7 @@ set mode $::env(EXCEPTIONS_MODE)
 set out $::env(EXCEPTIONS_OUT)
 set netlist $::env(EXCEPTIONS_NETLIST)
 set spef $::env(EXCEPTIONS_SPEF)
-set sdc $root/constraints/$level.$mode.sdc
+set sdc $constraints/$level.$mode.sdc
 set view $::env(EXCEPTIONS_QUAD_VIEWS)/antenna_quad_slow.lib
 set files [list $netlist $spef $sdc]
 if {$level eq "riverbed_cpc"} {

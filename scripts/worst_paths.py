@@ -242,6 +242,7 @@ def reach(pins):
 
 
 def exceptions_command(args):
+    args.recorded_as = dict(item.split("=", 1) for item in args.recorded_as)
     rows, pins = [], collections.defaultdict(list)
     for file in args.tables:
         if not Path(file).is_file():
@@ -270,7 +271,8 @@ def exceptions_command(args):
             reached = reach(pins[name, mode, file, number]) if kind == "exception" else "a constant, none counted"
             table.append([f"``{Path(file).name}:{number}``", f"``{text}``", str(count), reached, reason(file, number)])
         count, total = len(mine), sum(row[3] for row in mine)
-        expected = (recorded.get((level, "exceptions")), recorded.get((level, "excepted_endpoints")))
+        named = args.recorded_as.get(level, level)
+        expected = (recorded.get((named, "exceptions")), recorded.get((named, "excepted_endpoints")))
         agrees = expected == (str(count), str(total))
         verdict = verdict if agrees else "FAIL"
         print(f"exception_reach: {'PASS' if agrees else 'FAIL'} {level} {count} exceptions, {total} excepted endpoints; "
@@ -295,6 +297,8 @@ exceptions = commands.add_parser("exceptions")
 exceptions.add_argument("--root", required=True)
 exceptions.add_argument("--target", required=True)
 exceptions.add_argument("--out", required=True)
+exceptions.add_argument("--recorded-as", action="append", default=[],
+                        help="LEVEL=NAME: the sign-off configuration whose record holds the level")
 exceptions.add_argument("tables", nargs="*")
 args = parser.parse_args()
 if args.command == "paths":

@@ -1,4 +1,5 @@
 set root [file dirname [file dirname [file normalize [info script]]]]
+set constraints [expr {[info exists ::env(CHECK_CONSTRAINTS)] ? [file normalize $::env(CHECK_CONSTRAINTS)] : "$root/constraints"}]
 source $root/flow/common/kit.tcl
 
 set level $::env(PATHS_LEVEL)
@@ -20,15 +21,15 @@ set quad_view $::env(PATHS_QUAD_VIEWS)/antenna_quad_$corner.lib
 switch $level {
     flat {
         set files [list $quad_netlist $top_netlist $quad_spef $top_spef]
-        set sdc $root/constraints/riverbed_cpc.$mode.sdc
+        set sdc $constraints/riverbed_cpc.$mode.sdc
     }
     antenna_quad {
         set files [list $quad_netlist $quad_spef]
-        set sdc $root/constraints/antenna_quad.$mode.sdc
+        set sdc $constraints/antenna_quad.$mode.sdc
     }
     riverbed_cpc {
         set files [list $quad_view $top_netlist $top_spef]
-        set sdc $root/constraints/riverbed_cpc.$mode.sdc
+        set sdc $constraints/riverbed_cpc.$mode.sdc
     }
     default {
         puts "worst_paths: FAIL $name: no level $level"
