@@ -20,8 +20,8 @@ endef
 define budget-sessions
 	rm -rf $(BUDGET_DIR)
 	mkdir -p $(BUDGET_DIR)
-	$(call budget-session,flat,riverbed_cpc,slow,constraints/riverbed_cpc.func.sdc,$1)
-	$(call budget-session,flat,riverbed_cpc,fast,constraints/riverbed_cpc.func.sdc,$1)
+	$(call budget-session,flat,riverbed_cpc,slow,$(CHECK_CONSTRAINTS)/riverbed_cpc.func.sdc,$1)
+	$(call budget-session,flat,riverbed_cpc,fast,$(CHECK_CONSTRAINTS)/riverbed_cpc.func.sdc,$1)
 endef
 
 port-budgets:

@@ -8,6 +8,10 @@ CHECK_TIMEOUT ?= 1800
 CHECK_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CHECK_MEMORIES := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 CHECK_QUAD_VIEWS := $(CHECK_LAYOUT)/antenna_quad
+# constraints and RTL of the design under check; release 1.1 names the changed copies
+CHECK_CONSTRAINTS ?= constraints
+CHECK_DESIGN_FILE ?= designs/riverbed_cpc.json
+export CHECK_CONSTRAINTS
 
 # newest layout stage of each level, unless named on the command line
 CHECK_STAGES ?= final 5_3_eco 5_2_route 5_1_grt 4_cts 3_place
@@ -106,7 +110,7 @@ RESET_DIR := $(CHECKS)/reset_state
 RESET_SRAM_MODELS := $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(foreach memory,$(CHECK_MEMORIES),$(CHECK_KIT)/sg13g2_sram/verilog/$(memory).v)
 
-$(RESET_DIR)/files.f: designs/riverbed_cpc.json | $(CHECKS)
+$(RESET_DIR)/files.f: $(CHECK_DESIGN_FILE) FORCE | $(CHECKS)
 	mkdir -p $(@D)
 	{ echo "+define+FUNCTIONAL"; printf '%s\n' $(RESET_SRAM_MODELS) tb/cell_models.sv; \
 		python3 -c "import json; print('\n'.join(json.load(open('$<'))['files']))"; echo tb/reset_state_tb.sv; } > $@
@@ -155,7 +159,7 @@ define flat-corner
 	CHECK_MODE=$1 CHECK_CORNER=$2 CHECK_QUAD_NETLIST=$(call level_netlist,antenna_quad) CHECK_QUAD_SPEF=$(call level_spef,antenna_quad,$2) \
 		CHECK_TOP_NETLIST=$(call level_netlist,riverbed_cpc) CHECK_TOP_SPEF=$(call level_spef,riverbed_cpc,$2) \
 		CHECK_PARASITICS="partition $(call level_label,antenna_quad), top $(call level_label,riverbed_cpc)" \
-		CHECK_EXTRA_SDC=$3 CHECK_SDC=constraints/riverbed_cpc.$1.sdc CHECK_OUT=$4/$(call flat_run,$1,$2) $5 \
+		CHECK_EXTRA_SDC=$3 CHECK_SDC=$(CHECK_CONSTRAINTS)/riverbed_cpc.$1.sdc CHECK_OUT=$4/$(call flat_run,$1,$2) $5 \
 		timeout $(CHECK_TIMEOUT) $(CHECK_SESSION) -log $4/$(call flat_run,$1,$2).log scripts/flat_timing.tcl > /dev/null 2>&1 || true
 	grep -h "^flat_timing:" $4/$(call flat_run,$1,$2).log \
 		|| { echo "flat_timing: FAIL $1 $2: the session ended early"; tail -3 $4/$(call flat_run,$1,$2).log; }
@@ -294,8 +298,8 @@ define ir-session
 endef
 
 ir_activity = $(if $(filter default,$1),,CHECK_ACTIVITY=$(ACTIVITY_SAIF) CHECK_SPEF=$(CHECK_LAYOUT)/$2/$3_$1.spef CHECK_SCOPES="$4")
-ir_quad = CHECK_SDC=constraints/antenna_quad.func.sdc $(call ir_activity,$1,antenna_quad,$(QUAD_CHECK_STAGE),$(IR_COPIES))
-ir_top = CHECK_SDC=constraints/riverbed_cpc.func.sdc CHECK_BLOCK_VIEWS=$(CHECK_QUAD_VIEWS) CHECK_BLOCK_POWER=$(IR_DIR)/antenna_quad.$1.power \
+ir_quad = CHECK_SDC=$(CHECK_CONSTRAINTS)/antenna_quad.func.sdc $(call ir_activity,$1,antenna_quad,$(QUAD_CHECK_STAGE),$(IR_COPIES))
+ir_top = CHECK_SDC=$(CHECK_CONSTRAINTS)/riverbed_cpc.func.sdc CHECK_BLOCK_VIEWS=$(CHECK_QUAD_VIEWS) CHECK_BLOCK_POWER=$(IR_DIR)/antenna_quad.$1.power \
 	$(call ir_activity,$1,riverbed_cpc,$(TOP_CHECK_STAGE),riverbed_tb/dut)
 
 # the partition's session of a run comes first, since the top takes each copy's power from it
@@ -315,10 +319,10 @@ check-ir-drop-bad: | $(CHECKS)
 	@$(call expect-failure,$(CHECKS)/ir-bad.log,^ir_sum: FAIL both levels)
 	rm -rf $(IR_DIR)-bad
 	mkdir -p $(IR_DIR)-bad
-	@( $(call layout-session,ir-bad/scope,antenna_quad,$(QUAD_CHECK_DEF),CHECK_OUT=$(IR_DIR)-bad CHECK_SDC=constraints/antenna_quad.func.sdc \
+	@( $(call layout-session,ir-bad/scope,antenna_quad,$(QUAD_CHECK_DEF),CHECK_OUT=$(IR_DIR)-bad CHECK_SDC=$(CHECK_CONSTRAINTS)/antenna_quad.func.sdc \
 		CHECK_ACTIVITY=tests/cases/ir_activity_other_top.saif CHECK_SPEF=$(CHECK_LAYOUT)/antenna_quad/$(QUAD_CHECK_STAGE)_typ.spef \
 		CHECK_SCOPES="$(IR_COPIES)",ir_drop) ) || true; \
-	( $(call layout-session,ir-bad/sparse,antenna_quad,$(QUAD_CHECK_DEF),CHECK_OUT=$(IR_DIR)-bad CHECK_SDC=constraints/antenna_quad.func.sdc \
+	( $(call layout-session,ir-bad/sparse,antenna_quad,$(QUAD_CHECK_DEF),CHECK_OUT=$(IR_DIR)-bad CHECK_SDC=$(CHECK_CONSTRAINTS)/antenna_quad.func.sdc \
 		CHECK_ACTIVITY=tests/cases/ir_activity_sparse.saif CHECK_SPEF=$(CHECK_LAYOUT)/antenna_quad/$(QUAD_CHECK_STAGE)_typ.spef \
 		CHECK_SCOPES="$(IR_COPIES)",ir_drop) ) || true
 	@$(call expect-failure,$(IR_DIR)-bad/scope.log,^ir_drop: FAIL antenna_quad typ: the activity cannot be read under)

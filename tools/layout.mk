@@ -136,7 +136,10 @@ $(TOP_VIEWS) &: $(TOP)/views.sha
 			flow/riverbed_cpc/views.tcl > /dev/null || { tail -20 $(TOP)/views_$$corner.log; exit 1; }; \
 	done
 
-# hand-over checks of the assembled GDS and the top's abstract, and the top's SDC as the chip reads it
+# hand-over checks of the assembled GDS and the top's abstract, and the top's SDC as the chip reads it;
+# the top handed over is release 1.1's, the routed top with the functional change
+HANDOFF_TOP := $(LAYOUT)/riverbed_cpc_eco
+HANDOFF_CONSTRAINTS := $(BUILD)/eco/src/constraints
 
 HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
 HANDOFF_SESSION := openroad -no_init -no_splash -threads 4 -exit
@@ -147,7 +150,7 @@ KIT_GDS := $(call kit_gds,sg13g2_stdcell,sg13g2_stdcell) $(foreach sram,RM_IHPSG
 	RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist,$(call kit_gds,sg13g2_sram,$(sram)))
 TOP_ABSTRACT_LAYERS := Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2
 
-TOP_HANDOFF := $(addprefix $(TOP)/,gds_readback.rpt lef_check.rpt riverbed_cpc.func.sdc riverbed_cpc.shift.sdc sdc_readback.rpt)
+TOP_HANDOFF := $(addprefix $(HANDOFF_TOP)/,gds_readback.rpt lef_check.rpt riverbed_cpc.func.sdc riverbed_cpc.shift.sdc sdc_readback.rpt)
 QUAD_HANDOFF := $(QUAD)/gds_readback.rpt
 
 .PHONY: handoff-checks handoff-checks-bad handoff-sdc metal-density
@@ -156,53 +159,53 @@ views: $(QUAD_HANDOFF) $(TOP_HANDOFF)
 
 handoff-checks: $(QUAD_HANDOFF) $(TOP_HANDOFF)
 
-handoff-sdc: $(TOP)/riverbed_cpc.func.sdc $(TOP)/riverbed_cpc.shift.sdc $(TOP)/sdc_readback.rpt
+handoff-sdc: $(HANDOFF_TOP)/riverbed_cpc.func.sdc $(HANDOFF_TOP)/riverbed_cpc.shift.sdc $(HANDOFF_TOP)/sdc_readback.rpt
 
 $(QUAD)/gds_readback.rpt: $(QUAD)/final.gds $(QUAD)/final.def scripts/gds_readback.py
 	$(HANDOFF_PYTHON) scripts/gds_readback.py $< --def $(QUAD)/final.def --top antenna_quad \
 		--count 'RM_IHPSG13_1P_*_bist=3' --reference $(KIT_GDS) --report $@
 
-$(TOP)/gds_readback.rpt: $(TOP)/final.gds $(TOP)/final.def $(QUAD)/final.gds scripts/gds_readback.py
-	$(HANDOFF_PYTHON) scripts/gds_readback.py $< --def $(TOP)/final.def --top riverbed_cpc \
+$(HANDOFF_TOP)/gds_readback.rpt: $(HANDOFF_TOP)/final.gds $(HANDOFF_TOP)/final.def $(QUAD)/final.gds scripts/gds_readback.py
+	$(HANDOFF_PYTHON) scripts/gds_readback.py $< --def $(HANDOFF_TOP)/final.def --top riverbed_cpc \
 		--count antenna_quad=4 --count 'RM_IHPSG13_1P_*_bist=14' --reference $(KIT_GDS) $(QUAD)/final.gds --report $@
 
-$(TOP)/lef_check.rpt: $(TOP)/riverbed_cpc.lef $(TOP)/final.def scripts/lef_check.py
-	$(HANDOFF_PYTHON) scripts/lef_check.py $< --def $(TOP)/final.def --macro riverbed_cpc \
+$(HANDOFF_TOP)/lef_check.rpt: $(HANDOFF_TOP)/riverbed_cpc.lef $(HANDOFF_TOP)/final.def scripts/lef_check.py
+	$(HANDOFF_PYTHON) scripts/lef_check.py $< --def $(HANDOFF_TOP)/final.def --macro riverbed_cpc \
 		--supply-layer TopMetal2 --obstruct $(TOP_ABSTRACT_LAYERS) --report $@
 
 # openroad rather than laypnr, because the clock arrival helper of the source SDC takes another
 # branch in laypnr and sign-off resolves it in openroad
-TOP_SPEFS := $(addprefix $(TOP)/,final_slow.spef final_typ.spef final_fast.spef)
+TOP_SPEFS := $(addprefix $(HANDOFF_TOP)/,final_slow.spef final_typ.spef final_fast.spef)
 
-$(TOP)/riverbed_cpc.%.sdc: constraints/riverbed_cpc.%.sdc $(TOP)/final.v $(TOP_SPEFS) $(QUAD_VIEWS) scripts/handoff_sdc.tcl
-	HANDOFF_DESIGN=riverbed_cpc HANDOFF_PARTITION_VIEWS=$(abspath $(QUAD)) HANDOFF_NETLIST=$(abspath $(TOP)/final.v) \
-		HANDOFF_SPEF_STEM=$(abspath $(TOP)/final) HANDOFF_SDC_SOURCE=$(abspath $<) HANDOFF_SDC_OUT=$(abspath $@) \
-		$(HANDOFF_SESSION) scripts/handoff_sdc.tcl > $(TOP)/handoff_$*.log 2>&1 || { tail -20 $(TOP)/handoff_$*.log; exit 1; }
-	grep "^handoff_sdc:" $(TOP)/handoff_$*.log
+$(HANDOFF_TOP)/riverbed_cpc.%.sdc: $(HANDOFF_CONSTRAINTS)/riverbed_cpc.%.sdc $(HANDOFF_TOP)/final.v $(TOP_SPEFS) $(QUAD_VIEWS) scripts/handoff_sdc.tcl
+	HANDOFF_DESIGN=riverbed_cpc HANDOFF_PARTITION_VIEWS=$(abspath $(QUAD)) HANDOFF_NETLIST=$(abspath $(HANDOFF_TOP)/final.v) \
+		HANDOFF_SPEF_STEM=$(abspath $(HANDOFF_TOP)/final) HANDOFF_SDC_SOURCE=$(abspath $<) HANDOFF_SDC_OUT=$(abspath $@) \
+		$(HANDOFF_SESSION) scripts/handoff_sdc.tcl > $(HANDOFF_TOP)/handoff_$*.log 2>&1 || { tail -20 $(HANDOFF_TOP)/handoff_$*.log; exit 1; }
+	grep "^handoff_sdc:" $(HANDOFF_TOP)/handoff_$*.log
 
 # each hand-over SDC read once on the routed netlist, in a session that never loads the helper
 define sdc-readback
-	READBACK_DESIGN=riverbed_cpc READBACK_PARTITION_VIEWS=$(abspath $(QUAD)) READBACK_NETLIST=$(abspath $(TOP)/final.v) \
-		READBACK_SPEF=$(abspath $(TOP)/final_slow.spef) READBACK_SDC=$(abspath $1) \
+	READBACK_DESIGN=riverbed_cpc READBACK_PARTITION_VIEWS=$(abspath $(QUAD)) READBACK_NETLIST=$(abspath $(HANDOFF_TOP)/final.v) \
+		READBACK_SPEF=$(abspath $(HANDOFF_TOP)/final_slow.spef) READBACK_SDC=$(abspath $1) \
 		$(HANDOFF_SESSION) scripts/sdc_readback.tcl > $2 2>&1 || true
 endef
 
-$(TOP)/sdc_readback.rpt: $(TOP)/riverbed_cpc.func.sdc $(TOP)/riverbed_cpc.shift.sdc scripts/sdc_readback.tcl
-	$(call sdc-readback,$(TOP)/riverbed_cpc.func.sdc,$(TOP)/sdc_readback_func.log)
-	$(call sdc-readback,$(TOP)/riverbed_cpc.shift.sdc,$(TOP)/sdc_readback_shift.log)
-	grep -h "^sdc_readback:" $(TOP)/sdc_readback_func.log $(TOP)/sdc_readback_shift.log | tee $@.new
+$(HANDOFF_TOP)/sdc_readback.rpt: $(HANDOFF_TOP)/riverbed_cpc.func.sdc $(HANDOFF_TOP)/riverbed_cpc.shift.sdc scripts/sdc_readback.tcl
+	$(call sdc-readback,$(HANDOFF_TOP)/riverbed_cpc.func.sdc,$(HANDOFF_TOP)/sdc_readback_func.log)
+	$(call sdc-readback,$(HANDOFF_TOP)/riverbed_cpc.shift.sdc,$(HANDOFF_TOP)/sdc_readback_shift.log)
+	grep -h "^sdc_readback:" $(HANDOFF_TOP)/sdc_readback_func.log $(HANDOFF_TOP)/sdc_readback_shift.log | tee $@.new
 	test $$(grep -c "^sdc_readback: PASS" $@.new) -eq 2
 	mv $@.new $@
 
 # each check on a broken input from tests/cases, which it must refuse
 HANDOFF_BAD := $(LAYOUT)/handoff_bad
 
-handoff-checks-bad: $(TOP)/final.gds $(TOP)/final.def $(TOP)/final.v $(TOP)/final_slow.spef $(QUAD_VIEWS)
+handoff-checks-bad: $(HANDOFF_TOP)/final.gds $(HANDOFF_TOP)/final.def $(HANDOFF_TOP)/final.v $(HANDOFF_TOP)/final_slow.spef $(QUAD_VIEWS)
 	mkdir -p $(HANDOFF_BAD)
-	$(HANDOFF_PYTHON) scripts/gds_readback.py $(TOP)/final.gds --def tests/cases/gds_wrong_die.def --top riverbed_cpc \
+	$(HANDOFF_PYTHON) scripts/gds_readback.py $(HANDOFF_TOP)/final.gds --def tests/cases/gds_wrong_die.def --top riverbed_cpc \
 		--count antenna_quad=4 > $(HANDOFF_BAD)/gds_readback.log 2>&1 || true
 	@$(call expect-failure,$(HANDOFF_BAD)/gds_readback.log,^gds_readback: FAIL)
-	$(HANDOFF_PYTHON) scripts/lef_check.py tests/cases/lef_bad_abstract.lef --def $(TOP)/final.def --macro riverbed_cpc \
+	$(HANDOFF_PYTHON) scripts/lef_check.py tests/cases/lef_bad_abstract.lef --def $(HANDOFF_TOP)/final.def --macro riverbed_cpc \
 		--supply-layer TopMetal2 --obstruct $(TOP_ABSTRACT_LAYERS) > $(HANDOFF_BAD)/lef_check.log 2>&1 || true
 	@$(call expect-failure,$(HANDOFF_BAD)/lef_check.log,^lef_check: FAIL)
 	$(call sdc-readback,tests/cases/sdc_unresolved.sdc,$(HANDOFF_BAD)/sdc_readback.log)
@@ -211,12 +214,12 @@ handoff-checks-bad: $(TOP)/final.gds $(TOP)/final.def $(TOP)/final.v $(TOP)/fina
 # density of each layer of the assembled GDS against the kit's density rules; neither GDS has fill
 DENSITY_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 
-metal-density: $(TOP)/metal_density.rst
+metal-density: $(HANDOFF_TOP)/metal_density.rst
 	cp $< doc/metal_density.rst
 
-$(TOP)/metal_density.rst: $(TOP)/final.gds $(TOP)/final.def scripts/metal_density.py
-	$(HANDOFF_PYTHON) scripts/metal_density.py $< --top riverbed_cpc --def $(TOP)/final.def --deck $(DENSITY_DECK) \
-		--csv $(TOP)/metal_density.csv --rst $@.new --threads 4
+$(HANDOFF_TOP)/metal_density.rst: $(HANDOFF_TOP)/final.gds $(HANDOFF_TOP)/final.def scripts/metal_density.py
+	$(HANDOFF_PYTHON) scripts/metal_density.py $< --top riverbed_cpc --def $(HANDOFF_TOP)/final.def --deck $(DENSITY_DECK) \
+		--csv $(HANDOFF_TOP)/metal_density.csv --rst $@.new --threads 4
 	mv $@.new $@
 
 # clock arrival and timing of both levels read flat, from the routed netlists and their parasitics
@@ -229,7 +232,7 @@ flat-timing: $(TOP)/final.odb $(QUAD)/final.odb
 # the ports enlarged; TopMetal2 is left out and TopMetal1 drawn faintly, since the grid hides the rest
 layout-picture: doc/riverbed_cpc_routed.png doc/antenna_quad_routed.png
 
-doc/riverbed_cpc_routed.png: $(TOP)/final.gds scripts/layout_picture.py
+doc/riverbed_cpc_routed.png: $(HANDOFF_TOP)/final.gds scripts/layout_picture.py
 	$(HANDOFF_PYTHON) scripts/layout_picture.py $< --top riverbed_cpc --png $@ --width 1200 --blocks antenna_quad 'RM_*_bist'
 
 doc/antenna_quad_routed.png: $(QUAD)/final.gds scripts/layout_picture.py

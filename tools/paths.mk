@@ -8,6 +8,8 @@ PATHS_LEVELS := flat antenna_quad riverbed_cpc
 PATHS_CORNERS := slow fast
 PATHS_QUAD := $(CHECK_LAYOUT)/antenna_quad
 PATHS_TOP := $(CHECK_LAYOUT)/riverbed_cpc
+# the sign-off configuration whose record holds each level's exception counts, where not its own name
+PATHS_RECORDED_AS ?=
 
 .PHONY: worst-paths worst-paths-sessions exception-reach
 
@@ -41,7 +43,7 @@ exception-reach:
 	rm -rf $(PATHS_OUT)/exceptions
 	mkdir -p $(PATHS_OUT)/exceptions $(PATHS_OUT)/logs
 	$(foreach level,antenna_quad riverbed_cpc,$(foreach mode,func shift,$(call exceptions-session,$(level),$(mode))))
-	python3 scripts/worst_paths.py exceptions --root $(CURDIR) --target exception-reach \
+	python3 scripts/worst_paths.py exceptions --root $(CURDIR) --target exception-reach $(addprefix --recorded-as ,$(PATHS_RECORDED_AS)) \
 		--out $(PATHS_OUT)/exceptions.rst $(PATHS_OUT)/exceptions/*.tsv
 
 worst-paths: worst-paths-sessions exception-reach
