@@ -76,6 +76,7 @@ release-layout: layout-final change-layout
 # check refuses a build whose record differs from the committed table
 FROZEN_TABLE := signoff/riverbed_cpc_eco.frozen.toml
 FROZEN_ARGS = --start build/layout/riverbed_cpc/final.def --new-flops 'u_config_engine.queue_high_water*' \
+	--start-netlist $(TOP)/final.v \
 	$(CHANGE)/change.txt $(CHANGE)/change_repair.txt
 
 .PHONY: frozen-table frozen-table-check

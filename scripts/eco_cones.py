@@ -82,7 +82,6 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True, help="netlist synthesized from the changed RTL")
     parser.add_argument("--start", required=True, help="netlist of the routed start database")
-    parser.add_argument("--start-synth", required=True, help="synthesized netlist of the start database")
     parser.add_argument("--liberty", action="append", required=True)
     parser.add_argument("--changed", required=True, help="file of register name expressions, one a line")
     parser.add_argument("--out", required=True)
@@ -90,7 +89,7 @@ def main():
 
     directions = liberty_directions(options.liberty)
     inputs, instances = read_netlist(options.netlist)
-    _, start = read_netlist(options.start)
+    start_inputs, start = read_netlist(options.start)
     patterns = [line.split("#")[0].strip() for line in Path(options.changed).read_text().splitlines()]
     patterns = [re.compile(pattern) for pattern in patterns if pattern]
 
@@ -127,12 +126,12 @@ def main():
             sys.exit(f"eco_cones: {pattern.pattern} matches no register of both netlists")
     copied_ends = set(changed) | set(new_registers)
 
-    # a net whose value equals a net of the start's synthesized netlist on random values of the
-    # registers, ports and macro outputs is a candidate; it is taken from the start database under
-    # that net's name, where the routed netlist still has it, once the solver proves the two equal.
-    # Random values alone would take a decode that differs in one address for equal.
+    # a net whose value equals a net of the start's routed netlist on random values of the registers,
+    # ports and macro outputs is a candidate; it is taken from the start database once the solver
+    # proves the two equal. Random values alone would take a decode that differs in one address for
+    # equal, and the synthesized netlist's names alone would miss what the layout's repairs rebuilt.
     functions = liberty_functions(options.liberty)
-    start_inputs, start_synth = read_netlist(options.start_synth)
+    start_synth = start
     start_nets = set()
     for _, (master, start_links) in start.items():
         start_nets.update(start_links.values())

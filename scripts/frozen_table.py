@@ -1,11 +1,13 @@
 #!/usr/bin/env python3
 import argparse
+import re
 import sys
 from pathlib import Path
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--start", required=True, help="DEF of the start layout, as sign-off reads it")
 parser.add_argument("--new-flops", required=True, help="pattern of the registers that the change adds")
+parser.add_argument("--start-netlist", required=True, help="netlist of the start layout, for the removed cells' masters")
 parser.add_argument("--out", required=True)
 parser.add_argument("records", nargs="+")
 options = parser.parse_args()
@@ -21,6 +23,14 @@ for record in options.records:
             added.append(words[1])
         elif words and words[0] == "removed":
             removed.append(words[1])
+# antenna diodes are physical cells, which the frozen placement does not count
+masters = {}
+for found in re.finditer(r"^\s*(\w+)\s+\\?(\S+)\s*\(", Path(options.start_netlist).read_text(), re.M):
+    masters[found.group(2)] = found.group(1)
+unknown = [name for name in removed if name.replace("\\", "") not in masters and name not in masters]
+if unknown:
+    sys.exit(f"frozen_table: FAIL removed cells not in the start netlist: {', '.join(unknown[:5])}")
+removed = [name for name in removed if "antenna" not in masters.get(name, masters.get(name.replace("\\", ""), ""))]
 if not added or not removed:
     sys.exit(f"frozen_table: FAIL the records list {len(added)} added and {len(removed)} removed cells")
 

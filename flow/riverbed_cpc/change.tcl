@@ -55,17 +55,22 @@ proc port_logic_net {name} {
     set net [$bterm getNet]
     set loads {}
     foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
+        if {[$iterm isInputSignal] && ![string match *antenna* [[[$iterm getInst] getMaster] getName]]} {
             lappend loads $iterm
         }
     }
     if {[llength $loads] == 1} {
         set buffer [[lindex $loads 0] getInst]
-        if {[string match "input*" [$buffer getName]]} {
+        if {[string match *_buf_* [[$buffer getMaster] getName]]} {
             return [[$buffer findITerm X] getNet]
         }
     }
     return $net
+}
+
+# names of the synthesized netlist keep their brackets escaped in the database, as the start's do
+proc database_name {name} {
+    return [string map {[ \\[ ] \\]} $name]
 }
 
 set tie_count 0
@@ -122,7 +127,7 @@ foreach name $eco_nets {
     if {[$block findNet $name] ne "NULL"} {
         error "change: net $name is already in the start database"
     }
-    dict set new_nets $name [odb::dbNet_create $block $name]
+    dict set new_nets $name [odb::dbNet_create $block [database_name $name]]
 }
 
 set new_insts {}
@@ -135,7 +140,7 @@ foreach entry [concat $eco_cells $eco_new_registers] {
     if {[dict exists $scan_swaps $master_name]} {
         set master_name [dict get $scan_swaps $master_name]
     }
-    set inst [odb::dbInst_create $block [$db findMaster $master_name] $name]
+    set inst [odb::dbInst_create $block [$db findMaster $master_name] [database_name $name]]
     lappend new_insts $inst
     if {[lsearch -exact -index 0 $eco_new_registers $name] >= 0} {
         lappend new_flops $inst
@@ -144,7 +149,7 @@ foreach entry [concat $eco_cells $eco_new_registers] {
 
 foreach link $eco_links {
     lassign $link name pin reference
-    connect_pin [$block findInst $name] $pin [resolve $reference]
+    connect_pin [$block findInst [database_name $name]] $pin [resolve $reference]
 }
 
 # changed registers take their data from the copied cones
@@ -391,7 +396,7 @@ proc hold_untouched {value} {
         }
     }
     foreach net [[ord::get_db_block] getNets] {
-        if {![dict exists $::touched [$net getName]] && ![dict exists $::new_nets [$net getName]]} {
+        if {![dict exists $::touched [$net getName]]} {
             $net setDoNotTouch $value
         }
     }
