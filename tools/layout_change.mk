@@ -53,10 +53,10 @@ $(CHANGE_NETLIST): $(CHANGE_SYNTH)/inputs.sha
 		$(CHANGE_RTL) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
 	grep -E "FLOW-040|FLOW-046" $(@D)/synth.log || true
 
-# cones of the changed registers, against the released top's routed and synthesized netlists
-$(CHANGE)/cones.tcl: $(CHANGE_NETLIST) $(TOP)/final.v $(TOP_NETLIST) $(CHANGE_REGISTERS) scripts/eco_cones.py $(QUAD_VIEWS)
+# cones of the changed registers, against the released top's routed netlist
+$(CHANGE)/cones.tcl: $(CHANGE_NETLIST) $(TOP)/final.v $(CHANGE_REGISTERS) scripts/eco_cones.py $(QUAD_VIEWS)
 	mkdir -p $(@D)
-	python3 scripts/eco_cones.py --netlist $(CHANGE_NETLIST) --start $(TOP)/final.v --start-synth $(TOP_NETLIST) \
+	python3 scripts/eco_cones.py --netlist $(CHANGE_NETLIST) --start $(TOP)/final.v \
 		$(addprefix --liberty ,$(CHANGE_LIBERTY)) --changed $(CHANGE_REGISTERS) --out $@.new
 	mv $@.new $@
 
