@@ -310,7 +310,20 @@ proc lock_start_cells {} {
     return $locked
 }
 
-# new flops on the ungated clk tree, each on the nearest leaf net with room for one more sink
+# the constraints name the new registers, so they are read once these stand
+set ::clock_tree_built 1
+read_constraints $::env(LAYOUT_SDC)
+set_propagated_clock [all_clocks]
+
+# only the new cells move, by global placement among the held start cells and then legalization;
+# the start cells stay held until the route is done, since diodes are legalized too
+
+global_connect
+set locked [lock_start_cells]
+global_placement -incremental -skip_io -density $eco_density
+
+# new flops on the ungated clk tree, each on the nearest leaf net with room for one more sink, once
+# global placement has put them beside their logic
 
 foreach flop $new_flops {
     lassign [inst_centre $flop] x y
@@ -332,6 +345,21 @@ foreach flop $new_flops {
     connect_pin $flop CLK $best
     puts [format "change: %s clocked by %s (%d sinks, driver %.1f um away)" [$flop getName] \
         [$best getName] [leaf_sinks $best] [micron $best_distance]]
+
+    # the flop joins its leaf's sinks, so that the leaf's wire and edge stay as the tree built them
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$best getITerms] {
+        set sink [$iterm getInst]
+        if {[$iterm isInputSignal] && $sink ne $flop} {
+            lassign [inst_centre $sink] sink_x sink_y
+            incr sum_x $sink_x
+            incr sum_y $sink_y
+            incr count
+        }
+    }
+    $flop setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
 }
 
 # new flops join the clk chain at the nearest start flop, between it and its successor
@@ -371,17 +399,6 @@ foreach flop [band_order $new_flops [expr {$scan_band}] 1] {
 connect_pin $nearest_successor SCD $previous
 puts "change: [llength $new_flops] flops stitched after [$nearest getName], before [$nearest_successor getName]"
 
-# the constraints name the new registers, so they are read once these stand
-set ::clock_tree_built 1
-read_constraints $::env(LAYOUT_SDC)
-set_propagated_clock [all_clocks]
-
-# only the new cells move, by global placement among the held start cells and then legalization;
-# the start cells stay held until the route is done, since diodes are legalized too
-
-global_connect
-set locked [lock_start_cells]
-global_placement -incremental -skip_io -density $eco_density
 protect_block_pins $partition $antenna_diode $pin_diode_reach 1
 global_connect
 detailed_placement
