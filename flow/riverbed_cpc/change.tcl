@@ -14,7 +14,7 @@ foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 source $::env(LAYOUT_CONES)
-set route_calls 6
+set route_calls 8
 set eco_density 0.6
 
 set block [ord::get_db_block]
@@ -310,27 +310,37 @@ proc lock_start_cells {} {
     return $locked
 }
 
-# the constraints name the new registers, so they are read once these stand
-set ::clock_tree_built 1
-read_constraints $::env(LAYOUT_SDC)
-set_propagated_clock [all_clocks]
+# new flops on the ungated clk tree, each on the nearest leaf net with room for one more sink
 
-# only the new cells move, by global placement among the held start cells and then legalization;
-# the start cells stay held until the route is done, since diodes are legalized too
+# a leaf takes at most two new flops, so that no start sink's clock edge moves much
+set leaf_new_sinks 2
 
-global_connect
-set locked [lock_start_cells]
-global_placement -incremental -skip_io -density $eco_density
+proc new_sinks {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![dict exists $::start_names [[$iterm getInst] getName]]} {
+            incr count
+        }
+    }
+    return $count
+}
 
-# new flops on the ungated clk tree, each on the nearest leaf net with room for one more sink, once
-# global placement has put them beside their logic
-
-foreach flop $new_flops {
+proc nearest_leaf {flop} {
     lassign [inst_centre $flop] x y
+    set current [[$flop findITerm CLK] getNet]
     set best ""
     set best_distance 0
-    foreach net [$block getNets] {
-        if {![is_leaf_net $net] || [leaf_sinks $net] >= $cts_cluster_size || ![ungated_path $net clk]} {
+    foreach net [[ord::get_db_block] getNets] {
+        if {![is_leaf_net $net] || ![ungated_path $net clk]} {
+            continue
+        }
+        set sinks [leaf_sinks $net]
+        set added [new_sinks $net]
+        if {$net eq $current} {
+            incr sinks -1
+            incr added -1
+        }
+        if {$sinks >= $::cts_cluster_size || $added >= $::leaf_new_sinks} {
             continue
         }
         set distance [leaf_distance $net $x $y]
@@ -342,24 +352,20 @@ foreach flop $new_flops {
     if {$best eq ""} {
         error "change: no clk leaf net with room for [$flop getName]"
     }
-    connect_pin $flop CLK $best
-    puts [format "change: %s clocked by %s (%d sinks, driver %.1f um away)" [$flop getName] \
-        [$best getName] [leaf_sinks $best] [micron $best_distance]]
+    return [list $best $best_distance]
+}
 
-    # the flop joins its leaf's sinks, so that the leaf's wire and edge stay as the tree built them
-    set sum_x 0
-    set sum_y 0
-    set count 0
-    foreach iterm [$best getITerms] {
-        set sink [$iterm getInst]
-        if {[$iterm isInputSignal] && $sink ne $flop} {
-            lassign [inst_centre $sink] sink_x sink_y
-            incr sum_x $sink_x
-            incr sum_y $sink_y
-            incr count
-        }
+proc hang_on_leaf {flop when} {
+    lassign [nearest_leaf $flop] leaf distance
+    if {$leaf ne [[$flop findITerm CLK] getNet]} {
+        connect_pin $flop CLK $leaf
     }
-    $flop setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    puts [format "change: %s %s clocked by %s (%d sinks, driver %.1f um away)" $when [$flop getName] \
+        [$leaf getName] [leaf_sinks $leaf] [micron $distance]]
+}
+
+foreach flop $new_flops {
+    hang_on_leaf $flop placed
 }
 
 # new flops join the clk chain at the nearest start flop, between it and its successor
@@ -398,6 +404,25 @@ foreach flop [band_order $new_flops [expr {$scan_band}] 1] {
 }
 connect_pin $nearest_successor SCD $previous
 puts "change: [llength $new_flops] flops stitched after [$nearest getName], before [$nearest_successor getName]"
+
+# the constraints name the new registers, so they are read once these stand
+set ::clock_tree_built 1
+read_constraints $::env(LAYOUT_SDC)
+set_propagated_clock [all_clocks]
+
+# only the new cells move, by global placement among the held start cells and then legalization;
+# the start cells stay held until the route is done, since diodes are legalized too
+
+global_connect
+set locked [lock_start_cells]
+global_placement -incremental -skip_io -density $eco_density
+
+# global placement moves a new flop towards its logic and away from the leaf chosen at its first
+# place, and a long leaf wire slows the clock edge, so each takes the nearest leaf again where it
+# now stands; the flop itself stays where global placement put it
+foreach flop $new_flops {
+    hang_on_leaf $flop "globally placed"
+}
 
 protect_block_pins $partition $antenna_diode $pin_diode_reach 1
 global_connect
@@ -505,5 +530,8 @@ set opens [wiring_faults]
 puts "change: $violations violations, $antennas antenna violations, $opens wiring faults"
 stop_on_faults [list \
     "constraints naming nothing" $::unmatched_constraints \
+    "router violations" $violations \
+    "antenna violations" $antennas \
+    "wiring faults" $opens \
     "supplies" [check_supplies]]
 save_stage 5_2_route
