@@ -129,3 +129,56 @@ row says otherwise. E1 to E9 were made in a working build folder.
      - the leaf was chosen before global placement moved the flop 119 um
        from its driver; the leaf is now chosen after global placement and
        the flop placed among the leaf's sinks, a change not yet run
+   * - E10
+     - commit ``62b6c4d``, built from an empty build folder: leaves chosen
+       after global placement and each new flop moved among its leaf's
+       sinks before legalization
+     - 762, 855, 51, 32, 32 and 8 router violations over six calls; 5 left
+       (four Metal5 shorts and one spacing fault at x 2884 to 3035 um, y 34
+       to 112 um, between strip nets that the change had not touched, such
+       as ``ahb_wdata[1]``); the stage saved them, and the repair's
+       extraction refused the 8 shorted nets
+     - a control run of E9's script on the same start and cones routed clean
+       in one call, but its new flops stood 23 to 814 um from their leaf
+       drivers, since global placement moves them without regard to their
+       clock net; the stage now stops on router, antenna and wiring faults
+   * - E11
+     - E9's order (leaves chosen at the first place, then global placement),
+       and every new flop hung again on the nearest leaf where global
+       placement left it
+     - all seven flops went onto ``clknet_leaf_170_clk`` and ``_171_``,
+       whose drivers stand 42 and 57 um from the south edge at x 3114 to
+       3128 um, beside the region of E10's faults, and leaf 170 went from 2 to 8
+       sinks; 848 router violations after the first call; stopped
+     - the cause is not proven; a leaf now takes at most two new flops, so
+       that the new clock wires spread and no start sink's edge moves much
+   * - E12
+     - E11 with at most two new flops a leaf (commit ``6cc7405``)
+     - leaves 170, 171 and 172 take two flops each and leaf 164 one, their
+       drivers 7 to 48 um from the flops; 476, 12 and 0 router violations
+       in three calls; the repair on extraction added 231 cells in two
+       rounds; setup +0.273 ns slow, hold +0.147 ns fast in the flow's
+       extraction
+     - judged by the sign-off checks below
+   * - Q1
+     - ``signoff run --only`` with 13 checks of the changed top on E12
+     - all 13 pass, ``clocks``, ``frozen``, ``equiv``, ``rtl``,
+       ``slack``, ``routing`` and ``antenna`` among them; setup +0.039 ns,
+       hold +0.143 ns
+     - the worst setup path is the ``hresetn`` input to
+       ``u_ahb_crossing.u_host_reset_sync.first`` (a ``set_max_delay``
+       bound), +0.194 ns in release 1.0: the net from the port's inverter to
+       the synchronizer, which the change did not touch, was routed again
+       around the new wires, and its load rose from 287.7 to 311.5 fF and
+       its edge at the register from 354 to 507 ps
+   * - S2
+     - whole sign-off of both levels on E12 in the working build, the top
+       with ``--record`` (``runs/signoff.csv``), and ``make own-checks`` on
+       the partition and the changed top
+     - SIGNOFF PASS at both levels (30 and 31 checks passed); ``frozen``:
+       884 cells added, 422 removed, 0 resized, 0 moved, 4322 nets
+       rerouted; top setup +0.039 ns, hold +0.143 ns; power 59.86 mW;
+       mutants 29 of 30 and 20 of 20; every own check passes, flat
+       ``func`` setup +0.280 ns slow and hold +0.060 ns fast
+     - the clean-checkout run of the release commit follows
+       (``runs/release.rst``)

@@ -27,16 +27,16 @@ riverbed_cpc,synth_cells,12233
 riverbed_cpc,timed_endpoints,16644
 riverbed_cpc,wire_length_um,3.7469e+06
 riverbed_cpc_eco,bench_symbol_cycles,572
-riverbed_cpc_eco,cell_area_um2,379776
+riverbed_cpc_eco,cell_area_um2,380536
 riverbed_cpc_eco,core_area_um2,6.56923e+06
 riverbed_cpc_eco,die_area_um2,6.61675e+06
 riverbed_cpc_eco,excepted_endpoints,1206
 riverbed_cpc_eco,exceptions,26
-riverbed_cpc_eco,hold_slack_ns,0.144553
+riverbed_cpc_eco,hold_slack_ns,0.14291
 riverbed_cpc_eco,max_delays_ns,38
 riverbed_cpc_eco,period_ns,8.47
-riverbed_cpc_eco,power_mw,59.8853
-riverbed_cpc_eco,setup_slack_ns,0.103211
+riverbed_cpc_eco,power_mw,59.8629
+riverbed_cpc_eco,setup_slack_ns,0.038918
 riverbed_cpc_eco,synth_cells,12333
 riverbed_cpc_eco,timed_endpoints,16686
-riverbed_cpc_eco,wire_length_um,3.83306e+06
+riverbed_cpc_eco,wire_length_um,3.83922e+06
