@@ -88,3 +88,32 @@ foreach side $sides {
 }
 
 puts "worst_paths: $name worst slack [join $worst { }]"
+
+# with PATHS_CHANGE set, the worst paths from and to release 1.1's new registers and to the
+# configuration engine's read data, which the change rebuilt, each as a report of its own
+if {[info exists ::env(PATHS_CHANGE)]} {
+    set groups [list \
+        from_high_water [list -from [get_cells {u_config_engine.queue_high_water*}]] \
+        to_high_water [list -to [get_cells {u_config_engine.queue_high_water*}]] \
+        to_read_data [list -to [get_cells {u_config_engine.read_data*}]]]
+    foreach {group selection} $groups {
+        if {[llength [lindex $selection 1]] == 0} {
+            puts "worst_paths: FAIL $name change $group: no such registers"
+            exit 1
+        }
+        foreach side $sides {
+            set paths [find_timing_paths {*}$selection -path_delay $side -group_path_count 1 -sort_by_slack]
+            if {[llength $paths] == 0} {
+                puts "worst_paths: FAIL $name change $group $side: no path"
+                exit 1
+            }
+            set path [lindex $paths 0]
+            set start [get_full_name [$path startpoint]]
+            set end [get_full_name [$path endpoint]]
+            puts [format "worst_paths: %s change %s %s slack %s from %s to %s" $name $group $side \
+                [sta::format_time [$path slack] 3] $start $end]
+            report_checks {*}$selection -path_delay $side -format full_clock_expanded -fields {input_pin fanout} \
+                -digits 3 >> $out/${name}_change.rpt
+        }
+    }
+}
