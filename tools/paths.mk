@@ -50,3 +50,22 @@ worst-paths: worst-paths-sessions exception-reach
 	python3 scripts/worst_paths.py paths --count $(PATHS_COUNT) --modes "$(PATHS_MODES)" --target worst-paths \
 		--layout "$(PATHS_STAGE) layouts of both levels and the SPEF of each corner from the layout flow" \
 		--out $(PATHS_OUT)/paths.rst $(PATHS_OUT)/reports/*.rpt
+
+# release 1.1: the worst flat paths from and to the new registers and into the rebuilt read data, in
+# func at the slow and fast corners
+.PHONY: change-paths
+change-paths:
+	rm -rf $(PATHS_OUT)/change
+	mkdir -p $(PATHS_OUT)/change/reports $(PATHS_OUT)/change/logs
+	status=0; \
+	for corner in slow fast; do \
+		PATHS_CHANGE=1 PATHS_LEVEL=flat PATHS_MODE=func PATHS_CORNER=$$corner PATHS_OUT=$(PATHS_OUT)/change/reports \
+			PATHS_COUNT=1 PATHS_QUAD_NETLIST=$(PATHS_QUAD)/$(PATHS_STAGE).v \
+			PATHS_QUAD_SPEF=$(PATHS_QUAD)/$(PATHS_STAGE)_$$corner.spef PATHS_TOP_NETLIST=$(PATHS_TOP)/$(PATHS_STAGE).v \
+			PATHS_TOP_SPEF=$(PATHS_TOP)/$(PATHS_STAGE)_$$corner.spef PATHS_QUAD_VIEWS=$(CHECK_QUAD_VIEWS) \
+			timeout $(CHECK_TIMEOUT) $(CHECK_SESSION) -log $(PATHS_OUT)/change/logs/$$corner.log \
+			scripts/worst_paths.tcl > /dev/null 2>&1 || status=1; \
+		grep -h "^worst_paths:" $(PATHS_OUT)/change/logs/$$corner.log | grep "change\|FAIL" || status=1; \
+		grep -q "^worst_paths: FAIL" $(PATHS_OUT)/change/logs/$$corner.log && status=1; \
+	done; \
+	exit $$status
