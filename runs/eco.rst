@@ -182,3 +182,97 @@ row says otherwise. E1 to E9 were made in a working build folder.
        ``func`` setup +0.280 ns slow and hold +0.060 ns fast
      - the clean-checkout run of the release commit follows
        (``runs/release.rst``)
+   * - C3
+     - ``make signoff`` from a fresh clone of ``1baf92e`` with an empty
+       build folder (``runs/release.rst``)
+     - the change stages give a layout byte-identical to E12's (final DEF,
+       netlist and GDS); SIGNOFF PASS at both levels with the same figures
+       as S2
+     - release 1.1
+
+Timing before and after
+-----------------------
+
+Sign-off's worst slack of the top in each mode and corner, read with the
+partition's Liberty views, before the change (run Q0, ``signoff run
+--only slack`` on release 1.0's top rebuilt in the working build, whose
+final DEF, netlist and GDS are byte-identical to those of release 1.0's
+run C2) and after it (run C3). In ``shift`` the figures are those of
+``func`` but for setup at slow in release 1.0 (+0.194 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``func``, corner
+     - Setup, 1.0 (ns)
+     - Setup, 1.1 (ns)
+     - Hold, 1.0 (ns)
+     - Hold, 1.1 (ns)
+   * - slow
+     - +0.117
+     - +0.039
+     - +0.449
+     - +0.444
+   * - typical
+     - +1.201
+     - +1.080
+     - +0.257
+     - +0.252
+   * - fast
+     - +1.770
+     - +1.676
+     - +0.144
+     - +0.143
+
+Release 1.0's worst setup at slow is the configuration broadcast from
+``u_config_engine.cfg_wdata[5]`` into partition 0. Release 1.1's is the
+``hresetn`` input to ``u_ahb_crossing.u_host_reset_sync.first``, a
+``set_max_delay`` bound of 12 ns from the ``hclk`` budget, at +0.194 ns in
+release 1.0: the change did not touch the net from the port's inverter
+``_18541_`` to the synchronizer, but the router moved its wire around the
+new ones, and its load rose from 287.7 to 311.5 fF and its edge at the
+register from 354 to 507 ps (run Q1). Flat over both levels
+(``check-flat-timing``), worst setup went from +0.230 ns to +0.280 ns and
+worst hold from +0.045 ns to +0.060 ns (run C3; release 1.0 from C2).
+
+Paths through the change
+------------------------
+
+``make change-paths`` reads both levels flat in ``func`` with the
+change's constraints and reports the worst path from and to the seven
+``queue_high_water`` registers and into the rebuilt ``read_data``
+registers of the configuration engine (run on the working build of S2,
+whose layout is byte-identical to C3's).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Check, corner
+     - Slack (ns)
+     - Worst path
+   * - from ``queue_high_water``
+     - setup, slow
+     - +3.651
+     - ``queue_high_water[3]`` to ``read_data[19]``
+   * - to ``queue_high_water``
+     - setup, slow
+     - +1.288
+     - ``u_report_queue.write_phase[1]`` to ``queue_high_water[6]``, the
+       level's sum and compare
+   * - into ``read_data``
+     - setup, slow
+     - +0.489
+     - ``u_quad1/u_config.cfg_ack`` to ``read_data[61]``
+   * - from and to ``queue_high_water``
+     - hold, fast
+     - +0.191
+     - ``queue_high_water[0]`` to ``queue_high_water[5]``, scan input
+   * - into ``read_data``
+     - hold, fast
+     - +0.159
+     - ``read_data[15]`` to ``read_data[41]``, scan input
+
+The target fails where the new registers are missing; on release 1.0's
+layout it printed ``worst_paths: FAIL flat_func_slow change
+from_high_water: no such registers`` and ended with an error.

@@ -1,5 +1,115 @@
-Clean-checkout runs and release 1.0
-===================================
+Clean-checkout runs, releases 1.0 and 1.1
+=========================================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - Runs
+   * - 1.1
+     - ``1baf92e``
+     - C3 (``make signoff``) and R3 (``make release``), below
+   * - 1.0
+     - ``687e51e``
+     - C2 and R2, section Release 1.0
+
+A fresh clone lists no tag, so each release is named by its commit.
+
+Release 1.1
+-----------
+
+Release 1.1 is signed off by one ``make signoff`` run from a fresh clone of
+commit ``1baf92e`` with an empty build folder (C3), followed by ``make
+release`` on the same build (R3). Both ran with 8 layout threads and
+``signoff run -j 8``. The clone lies where no sign-off lock is beside it,
+so ``lock`` is not applicable in C3 and R3; ``signoff lock`` run in the
+working tree on the same locked files prints ``LOCK PASS``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Command
+     - Wall time
+     - Outcome
+   * - C3
+     - ``1baf92e``
+     - ``make signoff`` in a fresh clone, empty build folder
+     - 4537 s
+     - exit code 0; SIGNOFF PASS for ``antenna_quad`` (29 checks passed)
+       and for the changed top ``riverbed_cpc_eco`` (31 passed, ``frozen``
+       and ``record`` among them); ``frozen-table-check`` passes; own
+       checks 7 of 7; generated tables and pictures written
+   * - R3
+     - ``1baf92e``
+     - ``make release`` on C3's build
+     - 1072 s
+     - exit code 0; SIGNOFF PASS at both levels with the release bars (29
+       and 31 checks passed); the kit's extra DRC rules were not run, since
+       a release of over 10,000 cells leaves them out (C3 ran them at the
+       top)
+
+C3 rebuilt release 1.0's partition and top from their unchanged sources:
+the partition's final GDS and DEF (``29edfaf8…``, ``e4975d0e…``) and the
+start top's (``d4abe508…``, ``1c897a3f…``) carry the SHA-256 of release
+1.0's run C2. The change stages then made a final DEF, netlist and GDS of
+the changed top byte-identical to those of the working-build run E12 that
+S2 judged (``runs/eco.rst``), and every sign-off figure equals S2's.
+
+Sign-off figures of C3
+~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+    SIGNOFF PASS antenna_quad: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    figures: bench_symbol_cycles=572 synth_cells=18352 die_area_um2=1.2779e+06
+      core_area_um2=1.2584e+06 cell_area_um2=4.1043e+05 wire_length_um=8.8601e+05
+      power_mw=9.1882 period_ns=8.47 setup_slack_ns=0.93719 hold_slack_ns=0.1105
+      timed_endpoints=15706 exceptions=4 excepted_endpoints=0
+
+    SIGNOFF PASS riverbed_cpc_eco: 31 passed; not applicable: lock, rebuilt, faults
+    figures: bench_symbol_cycles=572 synth_cells=12333 die_area_um2=6.6168e+06
+      core_area_um2=6.5692e+06 cell_area_um2=3.8054e+05 wire_length_um=3.8392e+06
+      power_mw=59.863 period_ns=8.47 setup_slack_ns=0.038918 hold_slack_ns=0.14291
+      timed_endpoints=16686 exceptions=26 excepted_endpoints=1206 max_delays_ns=38
+
+    frozen: cells_added=884 cells_removed=422 cells_resized=0 cells_moved=0
+      nets_rerouted=4322; ports, pins, pin_order, outline, placement,
+      clock_tree: 0 changes beyond frozen.except (422 removed cells, 7 added
+      clock sinks)
+
+Notes of the changed top that release 1.0's top did not print: ``frozen``
+(``placement: frozen.except allows 422 changes``, ``clock_tree:
+frozen.except allows 7 changes``). ``rtl``'s count of compare points
+resting on random cycles is 20 of 11,143 (20 of 11,122 in C2). The surviving mutant of the top's
+draw is the request synchronizer's output never reset, as in release 1.0
+(``runs/mutants.rst``). The other notes are those of C2, listed under
+Release 1.0.
+
+Own checks of C3
+~~~~~~~~~~~~~~~~
+
+::
+
+    own-checks: PASS check-scan          4 partition chains, 3763 flops; 20 top chains, 3217 flops
+    own-checks: PASS check-reset-state   400 clk and 400 hclk cycles, every control output known
+    own-checks: PASS check-flat-timing   func and shift: setup +0.280 ns slow, hold +0.060 ns fast
+    own-checks: PASS check-clock-tree    clk insertion 4.364 / 1.789 ns, skew 0.375 / 0.115 ns
+    own-checks: PASS check-utilization   partition 52.7 %, channels 19.68 to 20.16 um
+    own-checks: PASS check-hold-cells    1.27 % partition, 3.72 % top
+    own-checks: PASS check-ir-drop       VDD 0.220 % + 0.659 % = 0.878 %, VSS 0.341 %
+
+The lines are shortened here. C3's ``make handoff-tables`` rewrote
+``doc/latency.rst``, ``doc/port_budgets.rst``, ``doc/metal_density.rst``
+and the top's picture (the partition's picture came out byte-identical),
+and wrote the worst paths and exception reach copied into
+``runs/paths_release_1_1.rst``. ``make own-checks-bad`` and the bench in
+the four-state simulator were not run in C3.
+
+Release 1.0
+-----------
 
 Release 1.0 is signed off by one ``make signoff`` run from a fresh clone
 with an empty build folder (C2), followed by ``make release`` on the same
@@ -48,7 +158,7 @@ which compiles the flat netlist in one compiler process) and 5 minutes of
 generated tables, the layer density most of it.
 
 Reproducibility
----------------
+~~~~~~~~~~~~~~~
 
 The final DEF, netlist, GDS, LEF and Liberty views of both levels in C1 and
 C2 are byte-identical to each other and to those of the working build that
@@ -64,7 +174,7 @@ routed stage's file time, so make found it older than its stamp. Commit
 ``e44a1f3`` gives the copy the time of the run; the layouts did not change.
 
 Sign-off figures of C2
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 ::
 
@@ -85,7 +195,7 @@ the top reads C2's own partition report. No ``[[fault]]`` or
 ``[[rebuilt]]`` entry is configured, so those checks are not applicable.
 
 Notes printed by C2
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 Every note of both levels, grouped by check. Each says what the command
 left out or estimated.
@@ -150,7 +260,7 @@ were not run, since a release of over 10,000 cells leaves them out. C2 ran
 them at the top.
 
 Own checks of C2
-----------------
+~~~~~~~~~~~~~~~~
 
 ::
 
@@ -193,7 +303,7 @@ reached the sign-off reader it was meant to test; commit ``234e537``
 gives it good flat tables, and it then fails in the sign-off reader.
 
 Static IR drop, before and after
---------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The IR check now annotates each level with the activity of the
 ``workload`` run's measured window (70 us), simulated on both routed
@@ -231,7 +341,7 @@ Sign-off's ``ir`` check, on the whole run's average activity, reads
 0.088% VDD at the partition and 0.142% at the top.
 
 Generated tables
-----------------
+~~~~~~~~~~~~~~~~
 
 C2's ``make handoff-tables`` wrote ``doc/latency.rst`` (every clock pin of
 the partitions and SRAMs within 4.065 to 4.309 ns at slow),
