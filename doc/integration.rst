@@ -12,15 +12,17 @@ Views
 
 ``make views`` writes the hand-off views under ``build/layout/`` from the
 committed sources. They are not kept in the repository. The views of
-release 1.0 are those that ``make views`` wrote in the clean-checkout run
-C2 of commit ``687e51e`` (``runs/release.rst``), where every check in the
-table below passed.
+release 1.1 are those that ``make views`` wrote in the clean-checkout run
+C3 of commit ``1baf92e`` (``runs/release.rst``), from the changed top in
+``build/layout/riverbed_cpc_eco/``, where every check in the table below
+passed. Release 1.0's views were written in run C2 of commit ``687e51e``
+under ``build/layout/riverbed_cpc/``.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - File under ``build/layout/riverbed_cpc/``
+     - File under ``build/layout/riverbed_cpc_eco/`` (release 1.1)
      - Checked by
    * - assembled GDS, top cell ``riverbed_cpc`` with the four partitions
        and every SRAM
@@ -58,6 +60,40 @@ with its reason.
 The partition's own views (GDS, LEF, Liberty, netlist, parasitics) lie
 under ``build/layout/antenna_quad/``. The chip does not need them.
 
+Release 1.1 against release 1.0
+-------------------------------
+
+Release 1.1 adds the register ``QUEUE_LEVEL`` at 0x003C (interface
+reference, Queue level and Register map), by an ECO on release 1.0's
+routed top. For the chip:
+
+* Register map: 0x003C, which release 1.0 answered with ERROR as an
+  unmapped address, is now ``QUEUE_LEVEL``. Bits [6:0] read the report
+  backlog, bits [22:16] its highest level since the core reset or the last
+  write to the register, and a write of any value restarts the highest
+  level. No other register changes.
+* Ports, pins, pin order and outline are those of release 1.0: the
+  sign-off ``frozen`` check of run C3 compares them with the start layout
+  and finds no change. The abstract ``riverbed_cpc.lef`` is identical to
+  release 1.0's but for the antenna values (``ANTENNAPARTIALMETALAREA``,
+  ``ANTENNAPARTIALMETALSIDEAREA``, ``ANTENNAMAXAREACAR`` and their side
+  forms) of 49 pins, mostly AHB inputs, whose nets inside the block were
+  routed again; a chip antenna check should read the new abstract.
+* Scan: the seven new flip-flops are in the strip's chain 18
+  (``scan_in[18]`` to ``scan_out[18]``), now 1011 flip-flops long; the
+  test table below gives every chain.
+* Timing views: rewritten from the changed layout, each corner in a session
+  of its own. The clock latencies of the table below moved by at most
+  0.046 ns, at the calibration SRAM's clock pin: its leaf net is
+  untouched, but the net above it (``clknet_28_10__f_clk``), which the
+  change did not touch either, was routed again by the router around the
+  new wires. The port-budget slacks are
+  regenerated in ``doc/port_budgets.rst``.
+* Power: 59.86 mW on the workload (sign-off ``power``, run C3), against
+  59.73 mW.
+* The partition ``antenna_quad`` is unchanged: its GDS and DEF are
+  byte-identical to release 1.0's.
+
 Outline and pins
 ----------------
 
@@ -85,9 +121,10 @@ TopMetal1 pins and the strip's TopMetal1 straps down to its Metal1 rails.
 The static drop limit is 3% of the supply per rail. Inside the block it is
 shared as 2.0% for a partition and 1.0% for the top, since the two drops
 add. Fed along all of its TopMetal2 straps, on the activity of the
-workload's measured window and at the worst corner, the block drops 0.880%
-on VDD (0.220% in a partition and 0.660% at the top) and 0.341% on VSS
-(``make check-ir-drop``, release run C2). The chip may therefore add up to
+workload's measured window and at the worst corner, the block drops 0.878%
+on VDD (0.220% in a partition and 0.659% at the top) and 0.341% on VSS
+(``make check-ir-drop``, release 1.1 run C3; 0.880% and 0.341% in release
+1.0's run C2). The chip may therefore add up to
 2.1% on VDD and 2.6% on VSS at the straps. Feeding the straps only at their
 ends adds the drop along 4.4 mm of TopMetal2, which the block's checks do
 not measure.
@@ -148,10 +185,15 @@ their ports. There are 20 chains, each on its own clock.
      - strip
      - ``clk``
      - 1003
-   * - ``scan_in[17]``, ``scan_in[18]`` and their outputs
+   * - ``scan_in[17]``, ``scan_out[17]``
      - strip
      - ``clk``
      - 1004
+   * - ``scan_in[18]``, ``scan_out[18]``
+     - strip
+     - ``clk``
+     - 1011 (1004 in release 1.0; the seven ``QUEUE_LEVEL`` high-water
+       flops of release 1.1 are stitched into it)
    * - ``scan_in[19]``, ``scan_out[19]``
      - strip
      - ``hclk``

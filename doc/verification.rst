@@ -56,10 +56,21 @@ when every check held. The partition is tested where it stands, as
        ready
    * - ``errors``
      - every ERROR case of the interface and its lack of effect, ID and
-       STATUS during a core reset, IDLE and BUSY with no wait
+       STATUS during a core reset, IDLE and BUSY with no wait; from release
+       1.1, 0x003C is a mapped register and no longer an unmapped address
    * - ``enable``
      - C3: disabled tracks keep their state and send nothing, a track loaded
        while disabled and then enabled, enable writes racing a start
+   * - ``queue_level`` (release 1.1)
+     - ``QUEUE_LEVEL`` (interface reference, Queue level): the level and
+       highest level read while a backlog builds to 64 reports with drops
+       and while it drains with random ready; writes meeting an accepted
+       report, a taken first word, both and neither in one cycle, aimed
+       from the ports alone; a write meeting a dropped report; writes
+       elsewhere and refused writes leaving the highest level alone;
+       ``hresetn`` alone with a ``QUEUE_LEVEL`` write in the crossing,
+       ``rst_n`` alone in a window with a backlog, both resets together;
+       reads from the first ``hclk`` cycle after ``rst_n`` rises
 
 Every run also checks the snapshot bus on every beat and gap (R13) and the
 form of AHB responses. The R4 recursion bound is an assertion in the
@@ -147,6 +158,21 @@ sign-off command (it reads the partition's Liberty views, and flat timing
 is the own check's), ``[[fault]]`` and ``[[rebuilt]]`` entries (none are
 configured), and the typical corner in the own timing checks.
 
+What release 1.1 ran
+--------------------
+
+The clean-checkout run C3 (``runs/release.rst``) ran, on the partition of
+release 1.0 and on the changed top, every check of the sign-off command that
+C2 ran but ``lock`` (no lock lies beside the clone; ``signoff lock`` passes
+in the working tree), and at the top in addition ``frozen``, which compares
+the changed top with release 1.0's routed top. Its ``bench`` ran the nine
+runs of the changed testbench, ``queue_level`` among them. C3 then ran every
+own check on the partition and the changed top and the generated tables.
+The nine runs in the four-state simulator, and the bench seen to fail on 11
+broken copies of the changed RTL, were made on the same RTL and testbench
+before the release commit, not in C3; ``make own-checks-bad`` was not run
+for release 1.1, since no own check changed.
+
 Known weaknesses
 ----------------
 
@@ -171,10 +197,14 @@ Known weaknesses
   port budgets' reference registers from it, so their per-level slacks
   differ from sign-off's by up to 0.12 ns (runs/paths.rst, Against
   sign-off). Sign-off's figures are the ones signed off.
-* The request-payload exception at the top ends on the whole ``clk``
-  clock rather than on named registers. It reaches today only the 226
-  registers of the configuration engine that its reason covers
-  (runs/paths.rst, Exceptions), but a register added later on that path
-  would be excepted without notice.
+* Review finding Q3 (design review, Release 1.1) is open: a write whose
+  address phase falls in the 40 to 60 ns between the core reset state
+  leaving for the ``hclk`` side and ``rst_n`` reaching the core
+  registers is answered OKAY and lost. It is a fault of release 1.0's
+  reset pipeline, and no bench run checks it.
+* In release 1.1 the ``queue_level`` run judges a read against every
+  cycle in which the ``clk`` side may take it, since the ports do not show
+  when a report is accepted; the level's exact value in a given cycle is
+  checked only where aimed accesses have fixed that cycle.
 * Skew is measured as the spread of late arrivals, without the spread
   between early and late derates.
