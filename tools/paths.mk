@@ -52,20 +52,25 @@ worst-paths: worst-paths-sessions exception-reach
 		--out $(PATHS_OUT)/paths.rst $(PATHS_OUT)/reports/*.rpt
 
 # release 1.1: the worst flat paths from and to the new registers and into the rebuilt read data, in
-# func at the slow and fast corners
-.PHONY: change-paths
+# func at the slow and fast corners; release 1.2 (CHANGE_NAME=fix): into the crossing's rebuilt
+# registers, with the recovery and removal checks of its resets
+CHANGE_NAME ?= change
+.PHONY: change-paths fix-paths
+fix-paths:
+	$(MAKE) --no-print-directory change-paths CHANGE_NAME=fix
+
 change-paths:
-	rm -rf $(PATHS_OUT)/change
-	mkdir -p $(PATHS_OUT)/change/reports $(PATHS_OUT)/change/logs
+	rm -rf $(PATHS_OUT)/$(CHANGE_NAME)
+	mkdir -p $(PATHS_OUT)/$(CHANGE_NAME)/reports $(PATHS_OUT)/$(CHANGE_NAME)/logs
 	status=0; \
 	for corner in slow fast; do \
-		PATHS_CHANGE=1 PATHS_LEVEL=flat PATHS_MODE=func PATHS_CORNER=$$corner PATHS_OUT=$(PATHS_OUT)/change/reports \
+		PATHS_CHANGE=$(if $(filter fix,$(CHANGE_NAME)),fix,1) PATHS_LEVEL=flat PATHS_MODE=func PATHS_CORNER=$$corner PATHS_OUT=$(PATHS_OUT)/$(CHANGE_NAME)/reports \
 			PATHS_COUNT=1 PATHS_QUAD_NETLIST=$(PATHS_QUAD)/$(PATHS_STAGE).v \
 			PATHS_QUAD_SPEF=$(PATHS_QUAD)/$(PATHS_STAGE)_$$corner.spef PATHS_TOP_NETLIST=$(PATHS_TOP)/$(PATHS_STAGE).v \
 			PATHS_TOP_SPEF=$(PATHS_TOP)/$(PATHS_STAGE)_$$corner.spef PATHS_QUAD_VIEWS=$(CHECK_QUAD_VIEWS) \
-			timeout $(CHECK_TIMEOUT) $(CHECK_SESSION) -log $(PATHS_OUT)/change/logs/$$corner.log \
+			timeout $(CHECK_TIMEOUT) $(CHECK_SESSION) -log $(PATHS_OUT)/$(CHANGE_NAME)/logs/$$corner.log \
 			scripts/worst_paths.tcl > /dev/null 2>&1 || status=1; \
-		grep -h "^worst_paths:" $(PATHS_OUT)/change/logs/$$corner.log | grep "change\|FAIL" || status=1; \
-		grep -q "^worst_paths: FAIL" $(PATHS_OUT)/change/logs/$$corner.log && status=1; \
+		grep -h "^worst_paths:" $(PATHS_OUT)/$(CHANGE_NAME)/logs/$$corner.log | grep "change\|FAIL" || status=1; \
+		grep -q "^worst_paths: FAIL" $(PATHS_OUT)/$(CHANGE_NAME)/logs/$$corner.log && status=1; \
 	done; \
 	exit $$status
