@@ -84,8 +84,12 @@ def main():
     parser.add_argument("--start", required=True, help="netlist of the routed start database")
     parser.add_argument("--liberty", action="append", required=True)
     parser.add_argument("--changed", required=True, help="file of register name expressions, one a line")
+    parser.add_argument("--prefix", default="eco", help="prefix of the copied cells and nets, one for each change")
+    parser.add_argument("--rewire", action="store_true",
+                        help="rewire the start cell that drives a changed register, where it has the new driver's cell type")
     parser.add_argument("--out", required=True)
     options = parser.parse_args()
+    prefix = options.prefix
 
     directions = liberty_directions(options.liberty)
     inputs, instances = read_netlist(options.netlist)
@@ -107,6 +111,22 @@ def main():
     unknown = sorted({master for master, _ in instances.values() if master not in directions})
     if unknown:
         sys.exit(f"eco_cones: no Liberty for {', '.join(unknown)}")
+
+    # a register whose reset or enable the change alters comes out of synthesis with another suffix;
+    # it keeps its start name, so that the start cell is rewired in place
+    renamed = {}
+    start_by_stem = {}
+    for name, (master, start_links) in start.items():
+        if "CLK" in start_links:
+            start_by_stem.setdefault(name.split("$")[0], []).append(name)
+    for name in sorted(instances):
+        if is_register(name) and name not in start and any(pattern.fullmatch(name) for pattern in patterns):
+            kin = start_by_stem.get(name.split("$")[0], [])
+            if len(kin) == 1 and kin[0] not in instances:
+                renamed[name] = kin[0]
+    for name, start_name in renamed.items():
+        instances[start_name] = instances.pop(name)
+        print(f"eco_cones: {name} is the start register {start_name}")
 
     drivers = {}
     loads = {}
@@ -295,9 +315,60 @@ def main():
         if word not in (0, full):
             equal_nets.setdefault(word, net)
 
+    start_loads = {}
+    for cell, (master, cell_links) in start.items():
+        for pin, net in cell_links.items():
+            if directions.get(master, {}).get(pin.split("[")[0]) != "output":
+                start_loads.setdefault(net, []).append((cell, pin))
+
+    # the start gate that drives a changed register's data, through buffers, where it has the new
+    # driver's cell type and output pin and feeds that register alone
+    def in_place(name):
+        return gate_pair(instances[name][1]["D"], start[name][1].get("D"))
+
+    def gate_pair(new_net, net):
+        if new_net not in drivers or is_fixed_cell(drivers[new_net][0]):
+            return None
+        new_cell, new_pin = drivers[new_net]
+        while True:
+            if net not in start_drivers or len(start_loads.get(net, [])) != 1:
+                return None
+            cell, pin = start_drivers[net]
+            master = start[cell][0]
+            if master.startswith(("sg13g2_buf_", "sg13g2_dlygate")) and "A" in start[cell][1]:
+                net = start[cell][1]["A"]
+                continue
+            break
+        if master != instances[new_cell][0] or pin != new_pin or "CLK" in start[cell][1]:
+            return None
+        return new_cell, cell
+
+    # the gate keeps its place and takes the new gate's inputs; an input equal to the one it has, by
+    # simulation and then by proof, is left as it is, and a differing input driven by a gate of the
+    # same type that feeds this one alone is rewired in turn, down to a few levels
+    def rewire_gate(new_net, new_cell, start_cell, depth):
+        references[new_net] = ["pin", start_cell, drivers[new_net][1]]
+        for pin, net in sorted(instances[new_cell][1].items()):
+            if output_pin(new_cell, pin):
+                continue
+            start_net = start[start_cell][1].get(pin)
+            if (net, start_net) in proven_pairs:
+                continue
+            if start_net is not None and (net, start_net) not in refuted_pairs \
+                    and new_value(net) == start_value(start_net):
+                wanted.append((net, start_net))
+                continue
+            deeper = gate_pair(net, start_net) if depth > 0 and start_net is not None and net not in references else None
+            if deeper:
+                rewire_gate(net, *deeper, depth - 1)
+            else:
+                rewires.append([start_cell, pin, reference(net)])
+
     # matches are proved as the cones reach them, and a cone is traced again past each refuted one
     proven_nets = {}
     refuted = set()
+    proven_pairs = set()
+    refuted_pairs = set()
     near = [""]
     asked = 0
 
@@ -335,14 +406,14 @@ def main():
                 found = ["start", equal_nets[new_value(net)]]
             else:
                 name, pin = drivers[net]
-                copy = "eco_" + re.sub(r"\W", "", name)
+                copy = prefix + "_" + re.sub(r"\W", "", name)
                 cells[name] = copy
-                found = ["net", "eco_net_" + re.sub(r"\W", "", net)]
+                found = ["net", prefix + "_net_" + re.sub(r"\W", "", net)]
                 references[net] = found
                 master, cell_links = instances[name]
                 for cell_pin, cell_net in sorted(cell_links.items()):
                     if output_pin(name, cell_pin):
-                        own = "eco_net_" + re.sub(r"\W", "", cell_net)
+                        own = prefix + "_net_" + re.sub(r"\W", "", cell_net)
                         nets[own] = cell_net
                         links.append([copy, cell_pin, ["net", own]])
                     else:
@@ -357,10 +428,21 @@ def main():
         references.clear()
         wanted = []
         ends = []
+        rewires = []
         for name in changed:
             master, register_links = instances[name]
             near[0] = name
-            ends.append([name, "D", reference(register_links["D"])])
+            found = in_place(name) if options.rewire else None
+            if found:
+                # the start gate keeps its place and takes the new gate's inputs; an input equal to
+                # the one it has, by simulation and then by proof, is left as it is
+                rewire_gate(register_links["D"], *found, 3)
+            else:
+                ends.append([name, "D", reference(register_links["D"])])
+            for pin in ("RESET_B", "SET_B"):
+                if pin in register_links and pin in start[name][1] \
+                        and new_value(register_links[pin]) != start_value(start[name][1][pin]):
+                    ends.append([name, pin, reference(register_links[pin])])
         for name in new_registers:
             master, register_links = instances[name]
             near[0] = name
@@ -380,23 +462,30 @@ def main():
         for new_net, start_net in pairs:
             if (new_net, start_net) in proved:
                 proven_nets[new_net] = start_net
+                proven_pairs.add((new_net, start_net))
             else:
                 refuted.add(new_net)
+                refuted_pairs.add((new_net, start_net))
 
     def tcl(items):
         return "{" + " ".join(tcl(item) if isinstance(item, list) else "{" + item + "}" for item in items) + "}"
 
     lines = [
         "# generated by scripts/eco_cones.py from " + Path(options.netlist).name,
+        "set eco_prefix " + prefix,
         "set eco_new_registers " + tcl([[name, instances[name][0]] for name in new_registers]),
+        "set eco_new_register_clocks " + tcl([[name, instances[name][1]["CLK"]] for name in new_registers]),
         "set eco_changed_registers " + tcl(changed),
         "set eco_cells " + tcl([[copy, instances[name][0]] for name, copy in sorted(cells.items(), key=lambda item: item[1])]),
         "set eco_nets " + tcl(sorted(nets)),
         "set eco_links " + tcl(links),
         "set eco_ends " + tcl(ends),
+        "set eco_rewires " + tcl(rewires),
     ]
     Path(options.out).write_text("\n".join(lines) + "\n")
     reused = len({tuple(item) for item in references.values() if item[0] == "start"})
+    if options.rewire:
+        print(f"eco_cones: {len(rewires)} pins of {len({item[0] for item in rewires})} start gates rewired")
     print(f"eco_cones: {len(changed)} changed and {len(new_registers)} new registers, "
           f"{len(cells)} cells copied, {len(nets)} new nets, {reused} nets taken from the start, "
           f"{len(proven_nets)} of {asked} equal nets proved")

@@ -89,13 +89,24 @@ foreach side $sides {
 
 puts "worst_paths: $name worst slack [join $worst { }]"
 
-# with PATHS_CHANGE set, the worst paths from and to release 1.1's new registers and to the
-# configuration engine's read data, which the change rebuilt, each as a report of its own
+# with PATHS_CHANGE set, the worst paths through what a change rebuilt, each as a report of its own:
+# for release 1.1 from and to the new registers and to the configuration engine's read data, for
+# release 1.2 (PATHS_CHANGE = fix) to the crossing's request, payload and state, and the recovery
+# and removal checks of the slave's and crossing's asynchronous resets
 if {[info exists ::env(PATHS_CHANGE)]} {
-    set groups [list \
-        from_high_water [list -from [get_cells {u_config_engine.queue_high_water*}]] \
-        to_high_water [list -to [get_cells {u_config_engine.queue_high_water*}]] \
-        to_read_data [list -to [get_cells {u_config_engine.read_data*}]]]
+    if {$::env(PATHS_CHANGE) eq "fix"} {
+        sta::set_recovery_removal_checks_enabled 1
+        set groups [list \
+            to_request [list -to [get_cells {u_ahb_crossing.request$*}]] \
+            to_payload [list -to [get_cells {u_ahb_crossing.core_write* u_ahb_crossing.core_address* u_ahb_crossing.core_data*}]] \
+            to_crossing_state [list -to [get_cells {u_ahb_crossing.state* u_ahb_crossing.core_request*}]] \
+            to_reset_pins [list -to [get_pins {u_ahb_crossing.*/RESET_B u_ahb_slave.*/RESET_B}]]]
+    } else {
+        set groups [list \
+            from_high_water [list -from [get_cells {u_config_engine.queue_high_water*}]] \
+            to_high_water [list -to [get_cells {u_config_engine.queue_high_water*}]] \
+            to_read_data [list -to [get_cells {u_config_engine.read_data*}]]]
+    }
     foreach {group selection} $groups {
         if {[llength [lindex $selection 1]] == 0} {
             puts "worst_paths: FAIL $name change $group: no such registers"

@@ -78,8 +78,8 @@ set tie_count 0
 proc tie_net {value} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster [expr {$value ? "sg13g2_tiehi" : "sg13g2_tielo"}]]
-    set tie [odb::dbInst_create $block $master "eco_tie_[incr ::tie_count]"]
-    set net [odb::dbNet_create $block "eco_tie_net_$::tie_count"]
+    set tie [odb::dbInst_create $block $master "${::eco_prefix}_tie_[incr ::tie_count]"]
+    set net [odb::dbNet_create $block "${::eco_prefix}_tie_net_$::tie_count"]
     [$tie findITerm [expr {$value ? "L_HI" : "L_LO"}]] connect $net
     lappend ::new_insts $tie
     return $net
@@ -152,10 +152,21 @@ foreach link $eco_links {
     connect_pin [$block findInst [database_name $name]] $pin [resolve $reference]
 }
 
-# changed registers take their data from the copied cones
+# changed registers take their data from the copied cones, or their start gates take new inputs
 
 set old_data_nets {}
 set net_origin {}
+foreach rewire $eco_rewires {
+    lassign $rewire name pin reference
+    set inst [$block findInst [database_name $name]]
+    if {$inst eq "NULL"} {
+        error "change: no gate $name in the start database"
+    }
+    set old_net [[$inst findITerm $pin] getNet]
+    lappend old_data_nets $old_net
+    dict set net_origin $old_net $name
+    connect_pin $inst $pin [resolve $reference]
+}
 foreach end $eco_ends {
     lassign $end name pin reference
     set inst [$block findInst $name]
@@ -167,7 +178,8 @@ foreach end $eco_ends {
     dict set net_origin $old_net $name
     connect_pin $inst $pin [resolve $reference]
 }
-puts "change: [llength $eco_ends] registers rewired, [llength $new_flops] registers added, [llength $new_insts] cells added"
+puts "change: [llength $eco_ends] registers and [llength $eco_rewires] gate pins rewired, [llength $new_flops] registers added,\
+    [llength $new_insts] cells added"
 
 # dead gates behind the old data pins, diodes and hold cells included
 
@@ -310,7 +322,12 @@ proc lock_start_cells {} {
     return $locked
 }
 
-# new flops on the ungated clk tree, each on the nearest leaf net with room for one more sink
+# new flops on the ungated tree of their clock, each on the nearest leaf net with room for one more sink
+set new_flop_clocks {}
+foreach entry $eco_new_register_clocks {
+    lassign $entry name clock
+    dict set new_flop_clocks [database_name $name] $clock
+}
 
 # a leaf takes at most two new flops, so that no start sink's clock edge moves much
 set leaf_new_sinks 2
@@ -328,10 +345,11 @@ proc new_sinks {net} {
 proc nearest_leaf {flop} {
     lassign [inst_centre $flop] x y
     set current [[$flop findITerm CLK] getNet]
+    set clock [dict get $::new_flop_clocks [$flop getName]]
     set best ""
     set best_distance 0
     foreach net [[ord::get_db_block] getNets] {
-        if {![is_leaf_net $net] || ![ungated_path $net clk]} {
+        if {![is_leaf_net $net] || ![ungated_path $net $clock]} {
             continue
         }
         set sinks [leaf_sinks $net]
@@ -350,7 +368,7 @@ proc nearest_leaf {flop} {
         }
     }
     if {$best eq ""} {
-        error "change: no clk leaf net with room for [$flop getName]"
+        error "change: no $clock leaf net with room for [$flop getName]"
     }
     return [list $best $best_distance]
 }
@@ -368,42 +386,50 @@ foreach flop $new_flops {
     hang_on_leaf $flop placed
 }
 
-# new flops join the clk chain at the nearest start flop, between it and its successor
-
-set nearest ""
-set nearest_distance 0
-lassign [inst_centre [lindex $new_flops 0]] x y
-foreach inst [scan_flops] {
-    if {[dict exists $start_names [$inst getName]] == 0 || [clock_root $inst] ne "clk"
-            || [sync_first_stage $inst $sync_first_patterns]} {
-        continue
-    }
-    set successor ""
-    foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
-        if {[[$iterm getMTerm] getName] eq "SCD"} {
-            set successor [$iterm getInst]
+# new flops of a clock join a chain of that clock at the nearest start flop, between it and its
+# successor
+foreach clock [lsort -unique [dict values $new_flop_clocks]] {
+    set clock_flops {}
+    foreach flop $new_flops {
+        if {[dict get $new_flop_clocks [$flop getName]] eq $clock} {
+            lappend clock_flops $flop
         }
     }
-    if {$successor eq ""} {
-        continue
+    set nearest ""
+    set nearest_distance 0
+    lassign [inst_centre [lindex $clock_flops 0]] x y
+    foreach inst [scan_flops] {
+        if {[dict exists $start_names [$inst getName]] == 0 || [clock_root $inst] ne $clock
+                || [sync_first_stage $inst $sync_first_patterns]} {
+            continue
+        }
+        set successor ""
+        foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+            if {[[$iterm getMTerm] getName] eq "SCD"} {
+                set successor [$iterm getInst]
+            }
+        }
+        if {$successor eq ""} {
+            continue
+        }
+        lassign [inst_centre $inst] flop_x flop_y
+        set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+        if {$nearest eq "" || $distance < $nearest_distance} {
+            set nearest $inst
+            set nearest_distance $distance
+            set nearest_successor $successor
+        }
     }
-    lassign [inst_centre $inst] flop_x flop_y
-    set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
-    if {$nearest eq "" || $distance < $nearest_distance} {
-        set nearest $inst
-        set nearest_distance $distance
-        set nearest_successor $successor
+    set previous [[$nearest findITerm Q] getNet]
+    set enable [[$nearest findITerm SCE] getNet]
+    foreach flop [band_order $clock_flops [expr {$scan_band}] 1] {
+        connect_pin $flop SCD $previous
+        connect_pin $flop SCE $enable
+        set previous [[$flop findITerm Q] getNet]
     }
+    connect_pin $nearest_successor SCD $previous
+    puts "change: [llength $clock_flops] $clock flops stitched after [$nearest getName], before [$nearest_successor getName]"
 }
-set previous [[$nearest findITerm Q] getNet]
-set enable [[$nearest findITerm SCE] getNet]
-foreach flop [band_order $new_flops [expr {$scan_band}] 1] {
-    connect_pin $flop SCD $previous
-    connect_pin $flop SCE $enable
-    set previous [[$flop findITerm Q] getNet]
-}
-connect_pin $nearest_successor SCD $previous
-puts "change: [llength $new_flops] flops stitched after [$nearest getName], before [$nearest_successor getName]"
 
 # the constraints name the new registers, so they are read once these stand
 set ::clock_tree_built 1
