@@ -88,6 +88,22 @@ frozen-table-check: $(CHANGE)/final.odb
 	python3 scripts/frozen_table.py $(FROZEN_ARGS) --out $(CHANGE)/frozen.toml
 	cmp $(CHANGE)/frozen.toml $(FROZEN_TABLE) || { echo "frozen-table-check: the change's record differs from $(FROZEN_TABLE)"; exit 1; }
 
+# the sources of a named release for a reader: rtl/, constraints/, model/ and tb/ of release 1.0 as
+# they stand, of release 1.1 with its patch in eco/ applied, and of release 1.2, which is not yet
+# released, with the reset_window run and the fix applied on top of release 1.1's
+RELEASE ?= 1.1
+RELEASE_SOURCES := $(BUILD)/release_sources/$(RELEASE)
+release_source_folder = $(if $(filter 1.0,$1),.,$(if $(filter 1.1,$1),$(CHANGE_SOURCE),$(if $(filter 1.2,$1),$(FIX_SOURCE))))
+
+.PHONY: release-sources
+
+release-sources: $(if $(filter 1.1,$(RELEASE)),change-source,$(if $(filter 1.2,$(RELEASE)),fix-source))
+	@test -n "$(call release_source_folder,$(RELEASE))" || { echo "release-sources: no release $(RELEASE); releases are 1.0, 1.1 and 1.2"; exit 1; }
+	rm -rf $(RELEASE_SOURCES)
+	mkdir -p $(RELEASE_SOURCES)
+	cp -r $(addprefix $(call release_source_folder,$(RELEASE))/,$(CHANGE_FOLDERS)) $(RELEASE_SOURCES)/
+	@echo "release-sources: the sources of release $(RELEASE) are in $(RELEASE_SOURCES)"
+
 # the partition first, since the top's check of levels reads its report
 signoff: release-layout views
 	status=0; \
