@@ -269,11 +269,10 @@ crossing with simple stand-ins for the SRAM and synchronizers.
        OKAY and lost, so a transfer is accepted while the logic behind it is
        in reset.
      - serious
-     - Not fixed. The fault is in release 1.0's reset pipeline, and release
-       1.1 changes nothing but ``QUEUE_LEVEL``. The fix is to let the core
-       reset state lead the reset nets by at least 8 ``clk`` cycles, in a
-       later release.
-     - open; listed in the verification document
+     - Not fixed in release 1.1. Release 1.2's fix (specification, Release
+       1.2 change) is in progress; see Release 1.2 change below.
+     - open; bench run ``reset_window`` fails on release 1.1 (verification
+       document)
    * - Q4
      - The new ``queue_high_water`` flops load the request payload in the
        idle state on the synchronized request. Left out of the payload
@@ -317,3 +316,134 @@ crossing with simple stand-ins for the SRAM and synchronizers.
      - low
      - The level is computed in one 9-bit expression.
      - sign-off ``design`` check
+
+Release 1.2 change
+------------------
+
+The fix of Q3 went through three rounds. Each round's fix, with the
+requirements and nothing else, went to a fresh reviewer who had no part in
+it, and who worked the cases of the table below in simulation of the slave,
+crossing and reset pipeline with a stand-in for the configuration engine.
+The first fix held a table write through a core reset and posted every
+write answered OKAY (round A). The second added the one-cycle posting
+stage, held every request through a host reset alone and cleared it when
+both resets overlap (round B). The third added the lead of the reset nets
+as a filter of short ``rst_n`` pulses and the settling count (round C). The
+fix now in ``eco/reset_hold.patch`` makes the lead a plain delay, after
+round C, and clears the request in ``shift``; it has not been reviewed
+again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - A table write taken by the ``clk`` side during a window, then a host
+       reset, then a core reset that does not overlap it: the write is
+       lost while ``STATUS`` reads 0. Release 1.1 has it too.
+     - serious
+     - The request is held through a host reset alone and the access is
+       started again after it (round B).
+     - ``reset_window`` part 2 and 3 (host reset in each cycle of a
+       transfer); the order host then core reset is not yet a case of its own
+   * - A2
+     - After a host reset the next write is posted while the ``clk`` side
+       still holds the abandoned one, and is lost on a second host reset.
+     - medium
+     - As A1: the held request keeps the crossing busy.
+     - as A1
+   * - A3
+     - With ``hresetn`` as data at the request, a host reset falling at the
+       posting edge can raise the request over a payload taken in part.
+     - medium
+     - The request rises one ``hclk`` edge after the payload is taken, and
+       only if ``hresetn`` is still high (round B).
+     - reasoning only; simulation resolves no metastable value
+   * - A4, B1
+     - At power-on with ``hclk`` stopped, or with ``hresetn`` released
+       before the slave sees ``core_busy``, the unknown request is never
+       cleared and a random write can follow.
+     - serious
+     - Power-on and overlapping resets need both clocks and ``hresetn`` low
+       until 6 ``hclk`` cycles after ``rst_n`` falls (specification,
+       Release 1.2 change).
+     - not yet tested at that minimum; the four-state check holds both
+       resets far longer
+   * - A5
+     - A read acknowledged before the core reset could return read data that
+       the reset cleared.
+     - none
+     - Not a fault: the engine's read data register has no reset.
+     -
+   * - A6
+     - A low half answered ERROR in a core reset, then a high half answered
+       OKAY, commits the older low half.
+     - medium
+     - Not changed. The holding register keeps the last low half answered
+       OKAY; software that sees an ERROR writes both halves again. To be
+       stated in the interface reference with the release.
+     - ``reset_window`` (refused low half followed by an accepted high half)
+   * - A7, B7, C6
+     - The reset table's read row, ``STATUS`` timing (up to 94 ns to read
+       1) and the ``STATUS`` bit 0 wording did not match the design.
+     - minor
+     - Reworded in the release 1.2 reset table: six ``hclk`` cycles.
+     - ``reset_window``
+   * - A8, C3
+     - The request and ``posting`` have no asynchronous reset, so the shift
+       text was wrong, and after scan a host reset alone could carry out a
+       write left by scan.
+     - medium
+     - In ``shift`` a low ``hresetn`` clears the request; after scan the
+       block starts with both resets overlapped.
+     - not yet tested
+   * - B2
+     - A host reset falling as the core leaves reset, while the slave still
+       sees ``core_busy``, found the ``clk`` side already starting the held
+       write: two outcomes.
+     - medium
+     - The ``clk`` side starts no request for 15 cycles after a core reset
+       (round C).
+     - not yet tested
+   * - B3
+     - The slave accepted a transfer after the core reset reached the logic
+       behind it, since ``core_busy`` led the reset nets by 2 cycles and the
+       slave sees it 20 to 60 ns later. Release 1.1 has it too; this is Q3
+       itself.
+     - medium
+     - The reset nets assert 12 cycles after ``core_busy`` rises (round C,
+       a plain delay since).
+     - ``reset_window`` part 1, once the bench's reset latency follows the
+       fix
+   * - B4
+     - A write that waited for the crossing raises its request at the edge
+       of its OKAY, one edge earlier than the host-reset row said.
+     - minor
+     - The row names the payload's edge.
+     - ``reset_window`` part 2
+   * - B5, C7
+     - A table write can be applied twice across either reset, and the
+       second write can undo a window's loop-state update.
+     - minor
+     - Stated in the release 1.2 reset table.
+     - not yet tested
+   * - B6, C5
+     - ``hresetn`` is data at the request; its assertion is asynchronous
+       there too, and a metastable request can meet a read on the bus.
+     - minor
+     - Either settled value is an outcome of the table; the release is
+       timed as an AHB input. Not changed further.
+     - sign-off ``crossings`` and timing, once the ECO is routed
+   * - C1, C2, C4
+     - A ``rst_n`` pulse shorter than the filtering lead raised
+       ``core_busy`` without a reset, so the ``hclk`` side dropped a request
+       that the ``clk`` side kept, and its acknowledge answered a later
+       request.
+     - serious
+     - The lead is a plain delay of both edges, so every low sample of
+       ``rst_n`` resets the core.
+     - not yet reviewed or simulated

@@ -480,3 +480,7 @@ Resets
 
 Minimum low times are 16 ``clk`` cycles for ``rst_n`` and 4 ``hclk``
 cycles for ``hresetn``, with both clocks running.
+
+This table is that of releases 1.0 and 1.1. Release 1.2, which is not yet
+released, changes it so that every write answered OKAY is carried out; its
+table is in the specification, Release 1.2 change.

@@ -1083,6 +1083,111 @@ the tree of their neighbours, repaired and routed. The flops added are the
 seven of the highest level, on the ungated ``clk`` beside the configuration
 engine's registers.
 
+Release 1.2 change (not yet released)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The freeze is lifted a second time, for the fix of review finding Q3 alone.
+In releases 1.0 and 1.1 a posted write answered OKAY can be lost across a
+core reset. ``core_busy`` rises only two cycles before the reset nets, but
+the slave sees it 20 to 60 ns later, so a transfer can still be accepted
+once the logic behind the slave is in reset. The ``hclk`` side then drops
+its request, the slave skips the posting of a write whose data phase meets
+``core_busy``, and a table write still waiting in the configuration engine
+for the end of a window is cleared by the reset. The tables keep their
+contents through a core reset, so the loss can be seen. A host reset can
+lose such a write too, since it clears the request at once. Everything
+below describes the fix, ``eco/reset_hold.patch``, which make applies after
+``eco/queue_level.patch`` and ``eco/reset_window.patch`` (the testbench run
+that shows the fault). Until release 1.2 is signed off, the sections above
+and the interface reference describe releases 1.0 and 1.1.
+
+The fix touches the reset pipeline, the AHB slave and the crossing. It adds
+15 registers (a lead of ten and a settling count of four on ``clk``, and
+``posting`` on ``hclk``) and no port, and the partition keeps release 1.0's
+layout.
+
+* A lead of ten registers (``lead``) stands between the ``rst_n``
+  synchronizer and the three pipeline stages. ``core_busy`` still rises one
+  cycle after the synchronizer output falls, now 12 cycles (102 ns) before
+  the reset nets, and stays high until the last stage releases. The slave
+  sees it at most 80 ns after it rises, counting its synchronizer and a
+  data phase in flight, so no transfer is accepted once the logic behind
+  the slave is in reset. The lead delays both edges, so every low sample of
+  ``rst_n`` reaches the reset nets and ``core_busy`` never rises without a
+  reset. The reset nets assert 15 cycles after ``rst_n`` falls and release
+  15 cycles after it rises (5 and 5 before).
+* A posted write always enters the crossing, even if ``core_busy`` is seen
+  in its data phase. The ``hclk`` side takes the payload at an edge and
+  raises the request one edge later, and only if ``hresetn`` is still high
+  then, so that a host reset falling at the payload's edge, where some
+  payload bits may take the reset values of their sources, drops the access
+  whole. ``posting`` marks the crossing busy meanwhile.
+* Once raised, the request stays high until the ``clk`` side acknowledges
+  it: through a host reset alone, after which the ``clk`` side starts the
+  access again, and through a core reset alone if it is a table write,
+  which the ``clk`` side takes once the core leaves reset, before any other
+  access. A register write or a read is dropped when ``core_busy`` is seen.
+  The request is cleared when ``hresetn`` is low while ``core_busy`` is
+  seen (the two resets overlap, as at power-on, when request and payload
+  are unknown), and in ``shift`` when ``hresetn`` is low.
+* After a core reset the ``clk`` side starts no request for 15 cycles, by
+  which time the ``hclk`` side sees the core out of reset, so a request that
+  an overlapping host reset clears is never started.
+
+A longer lead alone, covering a table write that waits up to 800 cycles for
+the end of a window, would lengthen the core reset latency to over 800
+cycles. A request held through the resets alone cannot clear a register
+write, since the reset clears the register anyway, nor stop an access from
+being accepted during the reset, so the fix has both.
+
+.. list-table:: Reset table of release 1.2
+   :header-rows: 1
+
+   * - Event
+     - Outcome
+   * - ``rst_n`` low
+     - the core resets 15 cycles later and runs as before until then;
+       ``STATUS`` bit 0 reads 1 within six ``hclk`` cycles, before the core
+       resets, and crossing accesses get ERROR until it reads 0 again
+   * - ``rst_n`` high
+     - the core leaves reset 15 cycles later; ``STATUS`` bit 0 clears within
+       six ``hclk`` cycles after that, and the ``clk`` side starts the first
+       crossing access 15 cycles after the core leaves reset
+   * - crossing read in flight
+     - answered OKAY, with the values of the cycle in which the ``clk`` side
+       took it, if its data reach the slave before the core reset state;
+       otherwise ERROR, with no effect
+   * - table write answered OKAY
+     - carried out, before the core reset if the ``clk`` side finished it
+       and otherwise once the core leaves reset; while it waits ``STATUS``
+       bit 1 reads 1. A write whose acknowledge the reset lowered is
+       applied again with the same word, and a loop-state update made by a
+       window in between is then overwritten
+   * - register write answered OKAY
+     - the register reads its reset value after the reset
+   * - ``hresetn`` low
+     - the slave resets at once; a write answered OKAY is carried out if
+       ``hresetn`` is still high at the ``hclk`` edge after its payload is
+       taken (the end of its data phase, or the edge before for a write
+       that waited for the crossing), and dropped otherwise. An access in
+       the crossing is carried out again once the reset ends, so a write
+       can be applied twice with the same word
+   * - both, overlapping
+     - the crossing is cleared, as at power-on; a write answered OKAY is
+       carried out if the core finished it before the core reset reached
+       the engine, and dropped otherwise
+
+The minimum low times stay 16 ``clk`` cycles for ``rst_n`` and 4 ``hclk``
+cycles for ``hresetn``. When both are asserted together, and at power-on,
+``hresetn`` stays low until at least 6 ``hclk`` cycles after ``rst_n``
+falls, with both clocks running: the request is cleared at an ``hclk`` edge
+at which ``hresetn`` is low and ``core_busy`` is seen, at most 3 ``clk``
+cycles and 4 ``hclk`` cycles (106 ns) after ``rst_n`` falls. A block that
+starts from an unknown state, after scan too, needs this overlap.
+
+Like release 1.1, the change is made as an ECO on the previous release's
+routed top, release 1.1's, with the same stages (``tools/layout_fix.mk``).
+
 Outline
 ~~~~~~~
 
