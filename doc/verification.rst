@@ -208,3 +208,11 @@ Known weaknesses
   checked only where aimed accesses have fixed that cycle.
 * Skew is measured as the spread of late arrivals, without the spread
   between early and late derates.
+* Release 1.2 is in progress and not verified. The bench run
+  ``reset_window`` (``make bench-window-1.1``) fails on release 1.1's
+  sources, as review finding Q3 says: 69 of 588 ``rst_n`` cases (a table
+  write answered OKAY and lost, ``rst_n`` from 8 cycles before to 4 after
+  its address phase, at every phase tried) and 3 of 168 ``hresetn`` cases
+  (a write answered OKAY up to about 6 ns before ``hresetn`` fell, then
+  dropped); BENCH FAIL, 117 errors. It has not been run on the fix, whose
+  15-cycle core reset latency the bench's reset model does not yet follow.

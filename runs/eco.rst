@@ -276,3 +276,17 @@ whose layout is byte-identical to C3's).
 The target fails where the new registers are missing; on release 1.0's
 layout it printed ``worst_paths: FAIL flat_func_slow change
 from_high_water: no such registers`` and ended with an error.
+
+Release 1.2 fix (in progress)
+-----------------------------
+
+Both runs were made in the working build on release 1.1's final database.
+F1 (cones copied whole: 89 registers rewired, 287 cells added, 262
+removed, 580 nets routed again) left 1412 router violations and 18 antenna
+violations after 8 calls; the stage stopped on them. Global routing left an
+overflow of 277 around the AHB slave and crossing (x 2920 to 3075 um, y 100
+to 230 um), and the violations sat there, mostly on Metal5. F2 (start gates
+rewired in place: 235 pins of 172 gates, 121 cells added, 104 removed, 296
+nets; slow setup +0.131 ns after repair) still left 447 violations, 9
+antenna violations and 24 wiring faults after 8 calls, in the same place.
+Release 1.1's change routed there in 3 calls. The cause is not found.
