@@ -69,7 +69,7 @@ $(FIX_NETLIST): $(FIX_SYNTH)/inputs.sha
 $(FIX)/cones.tcl: $(FIX_NETLIST) $(CHANGE)/final.v $(FIX_REGISTERS) scripts/eco_cones.py $(QUAD_VIEWS)
 	mkdir -p $(@D)
 	python3 scripts/eco_cones.py --netlist $(FIX_NETLIST) --start $(CHANGE)/final.v \
-		$(addprefix --liberty ,$(CHANGE_LIBERTY)) --changed $(FIX_REGISTERS) --prefix fix --rewire --out $@.new
+		$(addprefix --liberty ,$(CHANGE_LIBERTY)) --changed $(FIX_REGISTERS) --prefix fix --out $@.new
 	mv $@.new $@
 
 FIX_SHARED = $(LAYOUT_COMMON) $(LAYOUT_HOOK_FILES) flow/riverbed_cpc/setup.tcl flow/riverbed_cpc/settings.tcl \
