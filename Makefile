@@ -39,10 +39,11 @@ equivalence-placed: $(EQUIVALENCE_PLACED)
 # sign-off of the sources at both levels side by side, mutants and coverage included
 CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
 
-# release 1.0's two levels and release 1.1's changed top, whose sources are the patched copy
-CI_CONFIGS := $(LEVELS) riverbed_cpc_eco
+# release 1.0's two levels, release 1.1's changed top and release 1.2's fixed top, whose sources are
+# the patched copies
+CI_CONFIGS := $(LEVELS) riverbed_cpc_eco riverbed_cpc_fix
 
-signoff-ci: change-source
+signoff-ci: change-source fix-source
 	mkdir -p $(BUILD)/signoff-ci
 	status=0; \
 	for config in $(CI_CONFIGS); do \
@@ -60,17 +61,18 @@ early: $(QUAD_PLACED_DEF) $(BUILD)/synth/riverbed_cpc/riverbed_cpc.v
 	signoff run -j 4 signoff/riverbed_cpc.toml --early $(BUILD)/synth/riverbed_cpc/riverbed_cpc.v --out $(BUILD)/early/riverbed_cpc || status=1; \
 	exit $$status
 
-# release 1.1 is the partition of release 1.0 and the top with the functional change, which an ECO
-# makes on release 1.0's routed top; the own checks and tables read them through a folder of links
-RELEASE_CONFIGS := antenna_quad riverbed_cpc_eco
+# release 1.2 is the partition of release 1.0 and the top with release 1.1's change and release 1.2's
+# fix, which two ECOs make in turn on release 1.0's routed top; the own checks and tables read them
+# through a folder of links
+RELEASE_CONFIGS := antenna_quad riverbed_cpc_fix
 RELEASE_LAYOUT := $(BUILD)/release_layout
-RELEASE_CHECKS := CHECK_LAYOUT=$(abspath $(RELEASE_LAYOUT)) CHECK_CONSTRAINTS=$(BUILD)/eco/src/constraints \
-	CHECK_DESIGN_FILE=designs/riverbed_cpc_eco.json PATHS_RECORDED_AS=riverbed_cpc=riverbed_cpc_eco
+RELEASE_CHECKS := CHECK_LAYOUT=$(abspath $(RELEASE_LAYOUT)) CHECK_CONSTRAINTS=$(BUILD)/eco/fix_src/constraints \
+	CHECK_DESIGN_FILE=designs/riverbed_cpc_fix.json PATHS_RECORDED_AS=riverbed_cpc=riverbed_cpc_fix
 
-release-layout: layout-final change-layout
+release-layout: layout-final change-layout fix-layout
 	mkdir -p $(RELEASE_LAYOUT)
 	ln -sfn $(abspath $(BUILD)/layout/antenna_quad) $(RELEASE_LAYOUT)/antenna_quad
-	ln -sfn $(abspath $(BUILD)/layout/riverbed_cpc_eco) $(RELEASE_LAYOUT)/riverbed_cpc
+	ln -sfn $(abspath $(BUILD)/layout/riverbed_cpc_fix) $(RELEASE_LAYOUT)/riverbed_cpc
 
 # the frozen table of the changed top, written from the change stages' record and committed; the
 # check refuses a build whose record differs from the committed table
@@ -79,19 +81,27 @@ FROZEN_ARGS = --start build/layout/riverbed_cpc/final.def --new-flops 'u_config_
 	--start-netlist $(TOP)/final.v \
 	$(CHANGE)/change.txt $(CHANGE)/change_repair.txt
 
+FIX_FROZEN_TABLE := signoff/riverbed_cpc_fix.frozen.toml
+FIX_FROZEN_ARGS = --start build/layout/riverbed_cpc_eco/final.def --start-netlist $(CHANGE)/final.v \
+	--new-flops 'u_reset_pipe.lead*' --new-flops 'u_ahb_crossing.settle*' --new-flops 'u_ahb_crossing.posting*' \
+	--trees 'clk and hclk trees' $(FIX)/change.txt $(FIX)/change_repair.txt
+
 .PHONY: frozen-table frozen-table-check
 
-frozen-table: $(CHANGE)/final.odb
+frozen-table: $(CHANGE)/final.odb $(FIX)/final.odb
 	python3 scripts/frozen_table.py $(FROZEN_ARGS) --out $(FROZEN_TABLE)
+	python3 scripts/frozen_table.py $(FIX_FROZEN_ARGS) --out $(FIX_FROZEN_TABLE)
 
-frozen-table-check: $(CHANGE)/final.odb
+frozen-table-check: $(CHANGE)/final.odb $(FIX)/final.odb
 	python3 scripts/frozen_table.py $(FROZEN_ARGS) --out $(CHANGE)/frozen.toml
 	cmp $(CHANGE)/frozen.toml $(FROZEN_TABLE) || { echo "frozen-table-check: the change's record differs from $(FROZEN_TABLE)"; exit 1; }
+	python3 scripts/frozen_table.py $(FIX_FROZEN_ARGS) --out $(FIX)/frozen.toml
+	cmp $(FIX)/frozen.toml $(FIX_FROZEN_TABLE) || { echo "frozen-table-check: the fix's record differs from $(FIX_FROZEN_TABLE)"; exit 1; }
 
 # the sources of a named release for a reader: rtl/, constraints/, model/ and tb/ of release 1.0 as
-# they stand, of release 1.1 with its patch in eco/ applied, and of release 1.2, which is not yet
-# released, with the reset_window run and the fix applied on top of release 1.1's
-RELEASE ?= 1.1
+# they stand, of release 1.1 with its patch in eco/ applied, and of release 1.2 with the reset_window
+# run and the fix applied on top of release 1.1's
+RELEASE ?= 1.2
 RELEASE_SOURCES := $(BUILD)/release_sources/$(RELEASE)
 release_source_folder = $(if $(filter 1.0,$1),.,$(if $(filter 1.1,$1),$(CHANGE_SOURCE),$(if $(filter 1.2,$1),$(FIX_SOURCE))))
 
@@ -133,7 +143,7 @@ handoff-tables:
 	exit $$status
 
 # hand-off views of both levels: GDS, LEF, Liberty of each corner, netlist, SPEF of each corner, SDC
-views: $(QUAD_FINAL_VIEWS) $(QUAD_VIEWS) $(CHANGE_FINAL_VIEWS) $(CHANGE_VIEWS)
+views: $(QUAD_FINAL_VIEWS) $(QUAD_VIEWS) $(FIX_FINAL_VIEWS) $(FIX_VIEWS)
 	@printf '%s\n' $^
 
 # every step that CI runs, in order; each runs even if an earlier one failed

@@ -320,7 +320,7 @@ crossing with simple stand-ins for the SRAM and synchronizers.
 Release 1.2 change
 ------------------
 
-The fix of Q3 went through three rounds. Each round's fix, with the
+The fix of Q3 went through five rounds. Each round's fix, with the
 requirements and nothing else, went to a fresh reviewer who had no part in
 it, and who worked the cases of the table below in simulation of the slave,
 crossing and reset pipeline with a stand-in for the configuration engine.
@@ -328,10 +328,13 @@ The first fix held a table write through a core reset and posted every
 write answered OKAY (round A). The second added the one-cycle posting
 stage, held every request through a host reset alone and cleared it when
 both resets overlap (round B). The third added the lead of the reset nets
-as a filter of short ``rst_n`` pulses and the settling count (round C). The
-fix now in ``eco/reset_hold.patch`` makes the lead a plain delay, after
-round C, and clears the request in ``shift``; it has not been reviewed
-again.
+as a filter of short ``rst_n`` pulses and the settling count (round C).
+The fourth made the lead a plain delay and cleared the request in
+``shift`` (round D). Round D showed that a request held through a host
+reset survives from an unknown state, so the fix now in
+``eco/reset_hold.patch`` gives ``request`` and ``posting`` their
+asynchronous ``hresetn`` reset again, and a host reset withdraws a
+request as in release 1.1 (round E reviews that form).
 
 .. list-table::
    :header-rows: 1
@@ -346,33 +349,34 @@ again.
        reset, then a core reset that does not overlap it: the write is
        lost while ``STATUS`` reads 0. Release 1.1 has it too.
      - serious
-     - The request is held through a host reset alone and the access is
-       started again after it (round B).
-     - ``reset_window`` part 2 and 3 (host reset in each cycle of a
-       transfer); the order host then core reset is not yet a case of its own
+     - Round B held the request through a host reset alone. Round D showed
+       that hold to be unsafe (D1), so the case is now an outcome of the
+       reset table: each reset acts by its own row, and the core reset
+       drops a write that the ``clk`` side took but the core had not
+       finished.
+     - reset table (``both`` row); no bench case of its own
    * - A2
      - After a host reset the next write is posted while the ``clk`` side
        still holds the abandoned one, and is lost on a second host reset.
      - medium
-     - As A1: the held request keeps the crossing busy.
-     - as A1
+     - As A1: a host reset drops a write whose request it clears before
+       the ``clk`` side takes it.
+     - ``reset_window`` part 2 (host reset in each cycle of a transfer)
    * - A3
      - With ``hresetn`` as data at the request, a host reset falling at the
        posting edge can raise the request over a payload taken in part.
      - medium
-     - The request rises one ``hclk`` edge after the payload is taken, and
-       only if ``hresetn`` is still high (round B).
-     - reasoning only; simulation resolves no metastable value
+     - ``hresetn`` is no longer data at the request: it resets ``request``
+       and ``posting`` asynchronously, and holds them low while it is low.
+     - sign-off ``crossings``
    * - A4, B1
      - At power-on with ``hclk`` stopped, or with ``hresetn`` released
        before the slave sees ``core_busy``, the unknown request is never
        cleared and a random write can follow.
      - serious
-     - Power-on and overlapping resets need both clocks and ``hresetn`` low
-       until 6 ``hclk`` cycles after ``rst_n`` falls (specification,
-       Release 1.2 change).
-     - not yet tested at that minimum; the four-state check holds both
-       resets far longer
+     - As A3: ``hresetn`` alone clears the request from any state, and the
+       overlap rule of rounds B to D is gone.
+     - the four-state run of the bench
    * - A5
      - A read acknowledged before the core reset could return read data that
        the reset cleared.
@@ -383,10 +387,10 @@ again.
      - A low half answered ERROR in a core reset, then a high half answered
        OKAY, commits the older low half.
      - medium
-     - Not changed. The holding register keeps the last low half answered
-       OKAY; software that sees an ERROR writes both halves again. To be
-       stated in the interface reference with the release.
-     - ``reset_window`` (refused low half followed by an accepted high half)
+     - Not changed. The interface reference, Resets, states that the
+       holding register keeps the last low half answered OKAY and that
+       software which sees an ERROR writes both halves again.
+     - reasoning only; no bench case of its own
    * - A7, B7, C6
      - The reset table's read row, ``STATUS`` timing (up to 94 ns to read
        1) and the ``STATUS`` bit 0 wording did not match the design.
@@ -394,31 +398,30 @@ again.
      - Reworded in the release 1.2 reset table: six ``hclk`` cycles.
      - ``reset_window``
    * - A8, C3
-     - The request and ``posting`` have no asynchronous reset, so the shift
+     - The request and ``posting`` had no asynchronous reset, so the shift
        text was wrong, and after scan a host reset alone could carry out a
        write left by scan.
      - medium
-     - In ``shift`` a low ``hresetn`` clears the request; after scan the
-       block starts with both resets overlapped.
-     - not yet tested
+     - As A3: both have their ``hresetn`` reset, which ``shift`` takes from
+       the port directly, as it does for every other register.
+     - sign-off ``crossings``; scan shift simulation
    * - B2
      - A host reset falling as the core leaves reset, while the slave still
        sees ``core_busy``, found the ``clk`` side already starting the held
        write: two outcomes.
      - medium
-     - The ``clk`` side starts no request for 15 cycles after a core reset
-       (round C).
-     - not yet tested
+     - The ``clk`` side starts no request for 15 cycles after a core reset,
+       so a held table write is taken 30 to 33 cycles after ``rst_n``
+       rises, and a host reset drops it only before that.
+     - reset table; no bench case of its own
    * - B3
      - The slave accepted a transfer after the core reset reached the logic
        behind it, since ``core_busy`` led the reset nets by 2 cycles and the
        slave sees it 20 to 60 ns later. Release 1.1 has it too; this is Q3
        itself.
      - medium
-     - The reset nets assert 12 cycles after ``core_busy`` rises (round C,
-       a plain delay since).
-     - ``reset_window`` part 1, once the bench's reset latency follows the
-       fix
+     - The reset nets assert 12 cycles after ``core_busy`` rises.
+     - ``reset_window`` part 1
    * - B4
      - A write that waited for the crossing raises its request at the edge
        of its OKAY, one edge earlier than the host-reset row said.
@@ -426,18 +429,18 @@ again.
      - The row names the payload's edge.
      - ``reset_window`` part 2
    * - B5, C7
-     - A table write can be applied twice across either reset, and the
-       second write can undo a window's loop-state update.
+     - A table write can be applied twice across a reset, and the second
+       write can undo a window's loop-state update.
      - minor
-     - Stated in the release 1.2 reset table.
-     - not yet tested
+     - Across a core reset, stated in the release 1.2 reset table. A host
+       reset no longer restarts a request, so it applies no write twice.
+     - reset table; no bench case of its own
    * - B6, C5
-     - ``hresetn`` is data at the request; its assertion is asynchronous
-       there too, and a metastable request can meet a read on the bus.
+     - ``hresetn`` was data at the request; its assertion is asynchronous
+       there too, and a metastable request could meet a read on the bus.
      - minor
-     - Either settled value is an outcome of the table; the release is
-       timed as an AHB input. Not changed further.
-     - sign-off ``crossings`` and timing, once the ECO is routed
+     - As A3.
+     - sign-off ``crossings``
    * - C1, C2, C4
      - A ``rst_n`` pulse shorter than the filtering lead raised
        ``core_busy`` without a reset, so the ``hclk`` side dropped a request
@@ -446,4 +449,37 @@ again.
      - serious
      - The lead is a plain delay of both edges, so every low sample of
        ``rst_n`` resets the core.
-     - not yet reviewed or simulated
+     - round D worked short and back-to-back core resets through the plain
+       delay and found no fault
+   * - D1
+     - From an unknown state the request was cleared by neither reset
+       alone, nor by both at their minimum lengths in 53 of 100
+       alignments, and a write that no host issued was carried out (a
+       ``TRACK_ENABLE_LO`` write after ``hresetn`` alone).
+     - serious
+     - ``request`` and ``posting`` are reset by ``hresetn`` again. A host
+       reset withdraws a request that the ``clk`` side has not taken, as
+       in release 1.1; only a table write is held, and only through a
+       core reset alone.
+     - sign-off ``crossings``; the four-state run of the bench
+   * - D2
+     - Whether a write survived a host reset depended on a window that the
+       ports do not show (``core_busy`` seen at the ``hclk`` side).
+     - medium
+     - Gone with D1. The host-reset row now turns on a ``clk`` edge between
+       the rise of the request and the fall of ``hresetn``.
+     - ``reset_window`` part 2
+   * - D3
+     - ``hresetn`` was data at ``request``, a path that is neither a
+       recovery arc nor a synchronized crossing. Sign-off's ``crossings``
+       check of the round D layout failed on it.
+     - minor
+     - Gone with D1.
+     - sign-off ``crossings``
+   * - D4
+     - Three statements were wrong: every write answered OKAY carried out,
+       the 106 ns bound of the clear, and ``shift`` reaching every
+       register.
+     - minor
+     - The first two are gone with D1; the third holds again.
+     - specification and interface reference

@@ -455,32 +455,55 @@ Resets
    * - Event
      - Outcome
    * - ``rst_n`` low
-     - the core resets five cycles later (registers, counters, queue,
-       snapshot valids); the tables keep their contents; ``STATUS`` bit 0
-       reads 1 within four ``hclk`` cycles, and crossing accesses get ERROR
+     - the core resets 15 cycles later (registers, counters, queue,
+       snapshot valids) and runs as before until then; the tables keep
+       their contents; ``STATUS`` bit 0 reads 1 within six ``hclk``
+       cycles, before the core resets, and crossing accesses get ERROR
        until it reads 0 again
    * - ``rst_n`` high
-     - the core leaves reset five cycles later; ``STATUS`` bit 0 clears
-       within four ``hclk`` cycles after that
+     - the core leaves reset 15 cycles later; ``STATUS`` bit 0 clears
+       within six ``hclk`` cycles after that, and the ``clk`` side starts
+       the first crossing access 15 cycles after the core leaves reset
    * - ``rst_n`` low during a crossing read
-     - the read is answered ERROR, unless the ``clk`` side took it before
-       the core reset reached the engine; it then completes OKAY with the
-       values of the cycle in which it was taken
-   * - ``rst_n`` low during a posted write
-     - the write may or may not reach a table; registers are reset anyway
+     - answered OKAY, with the values of the cycle in which the ``clk``
+       side took it, if its data reach the slave before the core reset
+       state; otherwise ERROR, with no effect
+   * - ``rst_n`` low after a table write answered OKAY
+     - the write is carried out, before the core reset if the ``clk`` side
+       finished it and otherwise once the core leaves reset; while it waits
+       ``STATUS`` bit 1 reads 1. A write whose acknowledge the reset lowered
+       is applied again with the same word, and a loop-state update made by
+       a window in between is then overwritten
+   * - ``rst_n`` low after a register write answered OKAY
+     - the register reads its reset value after the reset
    * - ``hresetn`` low
-     - the slave resets at once and drives ``ahb_readyout`` high with OKAY;
-       a request already in the crossing is dropped by the ``clk`` side if it
-       has not started, or completed without effect on the bus if it has
+     - the slave and the crossing's ``hclk`` side reset at once, and the
+       slave drives ``ahb_readyout`` high with OKAY. A write answered OKAY
+       is carried out if a ``clk`` edge comes between the rise of its
+       request and the fall of ``hresetn``, and dropped otherwise. The
+       request rises at the ``hclk`` edge after the payload is taken, which
+       is the end of the data phase, or the edge before for a write that
+       waited for the crossing
    * - ``hresetn`` high
      - the slave accepts a transfer in the first ``hclk`` cycle; a crossing
        access then waits until the ``clk`` side is idle
    * - both
-     - in any order and overlap; each must meet its minimum length
+     - each reset acts by its own row. A host reset drops a write whose
+       request it clears before the ``clk`` side takes it, a table write
+       held through a core reset too, and a core reset then drops a write
+       that the ``clk`` side took but the core had not finished before the
+       core reset reached the engine
 
 Minimum low times are 16 ``clk`` cycles for ``rst_n`` and 4 ``hclk``
-cycles for ``hresetn``, with both clocks running.
+cycles for ``hresetn``, with both clocks running. Each reset alone defines
+its own domain from an unknown state. A table write held through a core
+reset is taken 30 to 33 ``clk`` cycles after ``rst_n`` rises.
 
-This table is that of releases 1.0 and 1.1. Release 1.2, which is not yet
-released, changes it so that every write answered OKAY is carried out; its
-table is in the specification, Release 1.2 change.
+A low half answered ERROR does not load the write holding register, which
+keeps the last low half answered OKAY. A high half answered OKAY after it
+commits that older low half, so software that sees an ERROR on either half
+writes both halves again.
+
+Releases 1.0 and 1.1 reset the core five cycles after ``rst_n`` changes,
+and a posted write answered OKAY can be lost across a core reset there
+(design review, Q3).

@@ -1098,8 +1098,8 @@ contents through a core reset, so the loss can be seen. A host reset can
 lose such a write too, since it clears the request at once. Everything
 below describes the fix, ``eco/reset_hold.patch``, which make applies after
 ``eco/queue_level.patch`` and ``eco/reset_window.patch`` (the testbench run
-that shows the fault). Until release 1.2 is signed off, the sections above
-and the interface reference describe releases 1.0 and 1.1.
+that shows the fault). The sections above describe releases 1.0 and 1.1,
+and the interface reference's reset table is that of release 1.2.
 
 The fix touches the reset pipeline, the AHB slave and the crossing. It adds
 15 registers (a lead of ten and a settling count of four on ``clk``, and
@@ -1118,27 +1118,28 @@ layout.
   15 cycles after it rises (5 and 5 before).
 * A posted write always enters the crossing, even if ``core_busy`` is seen
   in its data phase. The ``hclk`` side takes the payload at an edge and
-  raises the request one edge later, and only if ``hresetn`` is still high
-  then, so that a host reset falling at the payload's edge, where some
-  payload bits may take the reset values of their sources, drops the access
-  whole. ``posting`` marks the crossing busy meanwhile.
-* Once raised, the request stays high until the ``clk`` side acknowledges
-  it: through a host reset alone, after which the ``clk`` side starts the
-  access again, and through a core reset alone if it is a table write,
-  which the ``clk`` side takes once the core leaves reset, before any other
-  access. A register write or a read is dropped when ``core_busy`` is seen.
-  The request is cleared when ``hresetn`` is low while ``core_busy`` is
-  seen (the two resets overlap, as at power-on, when request and payload
-  are unknown), and in ``shift`` when ``hresetn`` is low.
+  raises the request one edge later, and ``posting`` marks the crossing
+  busy meanwhile.
+* The request of a table write stays high through a core reset alone until
+  the ``clk`` side acknowledges it, and the ``clk`` side takes it once the
+  core leaves reset, before any other access. A register write or a read is
+  dropped when ``core_busy`` is seen, since the reset clears the register
+  anyway.
+* A host reset clears the request and ``posting`` at once, as in release
+  1.1. An access that the ``clk`` side has not taken is withdrawn, and one
+  that it has taken is completed without an acknowledge. The ``hclk`` side
+  is then defined by ``hresetn`` alone, from any state.
 * After a core reset the ``clk`` side starts no request for 15 cycles, by
-  which time the ``hclk`` side sees the core out of reset, so a request that
-  an overlapping host reset clears is never started.
+  which time the ``hclk`` side sees the core out of reset. A held table
+  write is therefore taken 30 to 33 cycles after ``rst_n`` rises.
 
 A longer lead alone, covering a table write that waits up to 800 cycles for
 the end of a window, would lengthen the core reset latency to over 800
-cycles. A request held through the resets alone cannot clear a register
+cycles. A request held through the core reset alone cannot clear a register
 write, since the reset clears the register anyway, nor stop an access from
-being accepted during the reset, so the fix has both.
+being accepted during the reset, so the fix has both. A request held
+through a host reset as well would survive from an unknown state, and a
+host reset alone could then start a write that no host issued.
 
 .. list-table:: Reset table of release 1.2
    :header-rows: 1
@@ -1166,24 +1167,23 @@ being accepted during the reset, so the fix has both.
    * - register write answered OKAY
      - the register reads its reset value after the reset
    * - ``hresetn`` low
-     - the slave resets at once; a write answered OKAY is carried out if
-       ``hresetn`` is still high at the ``hclk`` edge after its payload is
-       taken (the end of its data phase, or the edge before for a write
-       that waited for the crossing), and dropped otherwise. An access in
-       the crossing is carried out again once the reset ends, so a write
-       can be applied twice with the same word
-   * - both, overlapping
-     - the crossing is cleared, as at power-on; a write answered OKAY is
-       carried out if the core finished it before the core reset reached
-       the engine, and dropped otherwise
+     - the slave and the crossing's ``hclk`` side reset at once. A write
+       answered OKAY is carried out if a ``clk`` edge comes between the rise
+       of its request and the fall of ``hresetn``, and dropped otherwise.
+       The request rises at the ``hclk`` edge after the payload is taken,
+       which is the end of the data phase, or the edge before for a write
+       that waited for the crossing
+   * - both
+     - each reset acts by its own row. A host reset drops a write whose
+       request it clears before the ``clk`` side takes it, a held table
+       write too, and a core reset then drops a write that the ``clk`` side
+       took but the core had not finished before the core reset reached the
+       engine
 
 The minimum low times stay 16 ``clk`` cycles for ``rst_n`` and 4 ``hclk``
-cycles for ``hresetn``. When both are asserted together, and at power-on,
-``hresetn`` stays low until at least 6 ``hclk`` cycles after ``rst_n``
-falls, with both clocks running: the request is cleared at an ``hclk`` edge
-at which ``hresetn`` is low and ``core_busy`` is seen, at most 3 ``clk``
-cycles and 4 ``hclk`` cycles (106 ns) after ``rst_n`` falls. A block that
-starts from an unknown state, after scan too, needs this overlap.
+cycles for ``hresetn``, with both clocks running. Either reset alone
+defines its own domain from an unknown state. The ``hclk`` side's payload
+registers have no reset and matter only once a request is raised.
 
 Like release 1.1, the change is made as an ECO on the previous release's
 routed top, release 1.1's, with the same stages (``tools/layout_fix.mk``).

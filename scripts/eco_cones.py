@@ -467,6 +467,15 @@ def main():
                 refuted.add(new_net)
                 refuted_pairs.add((new_net, start_net))
 
+    # a start gate rewired in place computes a new function, so a net that it drives can no longer
+    # stand for the start net that a cone takes by proof; such a pair would close a loop
+    rewired_outputs = {net: cell for cell in {item[0] for item in rewires}
+                       for pin, net in start[cell][1].items() if directions.get(start[cell][0], {}).get(pin.split("[")[0]) == "output"}
+    stale = sorted({item[1] for item in references.values() if item[0] == "start" and item[1] in rewired_outputs})
+    if stale:
+        sys.exit(f"eco_cones: FAIL the cones take start nets whose drivers they rewire: "
+                 + ", ".join(f"{net} ({rewired_outputs[net]})" for net in stale[:5]))
+
     def tcl(items):
         return "{" + " ".join(tcl(item) if isinstance(item, list) else "{" + item + "}" for item in items) + "}"
 

@@ -6,7 +6,8 @@ from pathlib import Path
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--start", required=True, help="DEF of the start layout, as sign-off reads it")
-parser.add_argument("--new-flops", help="pattern of the registers that the change adds, if it adds any")
+parser.add_argument("--new-flops", action="append", default=[], help="pattern of registers that the change adds, once a pattern")
+parser.add_argument("--trees", default="clk tree", help="clock trees that the added registers join, for the reason")
 parser.add_argument("--start-netlist", required=True, help="netlist of the start layout, for the removed cells' masters")
 parser.add_argument("--out", required=True)
 parser.add_argument("records", nargs="+")
@@ -42,11 +43,11 @@ lines = [
 ]
 if options.new_flops:
     lines += [
-        'reason = "the added registers are new sinks of the clk tree, and the removed cells are the dead '
+        f'reason = "the added registers are new sinks of the {options.trees}, and the removed cells are the dead '
         'gates of the changed registers\' old cones, swept by the change"',
         "except = [",
-        f'    "{options.new_flops}",',
     ]
+    lines += [f'    "{pattern}",' for pattern in options.new_flops]
 else:
     lines += [
         'reason = "the removed cells are the dead gates of the changed registers\' old cones, swept by the change"',
@@ -55,4 +56,4 @@ else:
 lines += [f'    "{name}",' for name in sorted(set(removed))]
 lines.append("]")
 Path(options.out).write_text("\n".join(lines) + "\n")
-print(f"frozen_table: {len(set(removed))} removed cells" + (f" and the added registers {options.new_flops}" if options.new_flops else "") + " excepted")
+print(f"frozen_table: {len(set(removed))} removed cells" + (f" and the added registers {', '.join(options.new_flops)}" if options.new_flops else "") + " excepted")

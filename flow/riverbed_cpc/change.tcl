@@ -515,6 +515,12 @@ detailed_route -output_drc $results/5_2_route.drc.rpt -bottom_routing_layer $bot
 
 # the router stops when its count falls slowly, and long rerouted nets can break the antenna
 # rule again; further calls go on from where it stopped
+#
+# a call that does not halve the count means that the kept wires leave too few tracks where the
+# change routes; every signal net then loses its wires and is routed again along its kept global
+# route, which gives the router every track of the crowded places
+set rerouted {}
+set previous_violations -1
 for {set call 1} {$call <= $route_calls} {incr call} {
     set violations [router_violations $results/5_2_route.check.rpt]
     set antennas [check_antennas]
@@ -522,6 +528,19 @@ for {set call 1} {$call <= $route_calls} {incr call} {
     if {$violations == 0 && $antennas == 0} {
         break
     }
+    if {[dict size $rerouted] == 0 && $previous_violations >= 0 && 2 * $violations > $previous_violations} {
+        foreach net [$block getNets] {
+            set wire [$net getWire]
+            if {![$net isSpecial] && $wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+                if {![dict exists $touched [$net getName]]} {
+                    dict set rerouted [$net getName] 1
+                }
+            }
+        }
+        puts "change: the route does not close on the kept wires, so [dict size $rerouted] untouched nets lose their wires too"
+    }
+    set previous_violations $violations
     if {$antennas > 0} {
         repair_antennas $antenna_diode -ratio_margin $antenna_margin
         global_connect
@@ -547,6 +566,9 @@ foreach name $removed {
 }
 foreach name [dict keys $touched] {
     puts $record "touched $name"
+}
+foreach name [dict keys $rerouted] {
+    puts $record "rerouted $name"
 }
 close $record
 
