@@ -137,9 +137,9 @@ $(TOP_VIEWS) &: $(TOP)/views.sha
 	done
 
 # hand-over checks of the assembled GDS and the top's abstract, and the top's SDC as the chip reads it;
-# the top handed over is release 1.1's, the routed top with the functional change
-HANDOFF_TOP := $(LAYOUT)/riverbed_cpc_eco
-HANDOFF_CONSTRAINTS := $(BUILD)/eco/src/constraints
+# the top handed over is release 1.2's, the routed top with the functional change and the reset fix
+HANDOFF_TOP := $(LAYOUT)/riverbed_cpc_fix
+HANDOFF_CONSTRAINTS := $(BUILD)/eco/fix_src/constraints
 
 HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
 HANDOFF_SESSION := openroad -no_init -no_splash -threads 4 -exit
