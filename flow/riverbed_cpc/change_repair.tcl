@@ -14,6 +14,7 @@ set_dont_use $dont_use_cells
 # cells that the change added may move in a repair; every start cell is held
 set added {}
 set touched {}
+set rerouted 0
 set record [open $results/change.txt]
 while {[gets $record line] >= 0} {
     switch [lindex $line 0] {
@@ -23,9 +24,20 @@ while {[gets $record line] >= 0} {
         touched {
             dict set touched [lindex $line 1] 1
         }
+        rerouted {
+            incr rerouted
+        }
     }
 }
 close $record
+
+# a change that routed every net again moves the broadcasts' wires as well, and on release 1.2's fix
+# sign-off read the cfg_ack broadcast from u_quad0 to read_data 0.48 ns slower than this stage did, so
+# such a change keeps that much more setup slack in hand
+if {$rerouted > 0} {
+    set routed_setup_margin [expr {$routed_setup_margin + 0.5}]
+    puts "change repair: $rerouted untouched nets were routed again, setup margin $routed_setup_margin ns"
+}
 
 # start cells are held in every repair, so that none is resized, moved or removed; a net that the
 # change did not touch may still take a buffer, since the router moves neighbouring wires too and a
