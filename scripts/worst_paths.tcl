@@ -91,12 +91,12 @@ puts "worst_paths: $name worst slack [join $worst { }]"
 
 # with PATHS_CHANGE set, the worst paths through what a change rebuilt, each as a report of its own:
 # for release 1.1 from and to the new registers and to the configuration engine's read data, for
-# release 1.2 (PATHS_CHANGE = fix) to the crossing's request, payload and state, and the recovery
+# release 1.2 (PATHS_CHANGE = fix) from its new registers, to the crossing's request, payload and state, and the recovery
 # and removal checks of the slave's and crossing's asynchronous resets
 if {[info exists ::env(PATHS_CHANGE)]} {
     if {$::env(PATHS_CHANGE) eq "fix"} {
-        sta::set_recovery_removal_checks_enabled 1
         set groups [list \
+            from_new_registers [list -from [get_cells {u_reset_pipe.lead* u_ahb_crossing.settle* u_ahb_crossing.posting*}]] \
             to_request [list -to [get_cells {u_ahb_crossing.request$*}]] \
             to_payload [list -to [get_cells {u_ahb_crossing.core_write* u_ahb_crossing.core_address* u_ahb_crossing.core_data*}]] \
             to_crossing_state [list -to [get_cells {u_ahb_crossing.state* u_ahb_crossing.core_request*}]] \
