@@ -334,7 +334,13 @@ The fourth made the lead a plain delay and cleared the request in
 reset survives from an unknown state, so the fix now in
 ``eco/reset_hold.patch`` gives ``request`` and ``posting`` their
 asynchronous ``hresetn`` reset again, and a host reset withdraws a
-request as in release 1.1 (round E reviews that form).
+request as in release 1.1. Round E reviewed that form: with a core reset
+alone every write answered OKAY was carried out, in 234 cases of a write
+around the arrival of the reset state and 135 of short and back-to-back
+core resets. Its findings E1 to E5 concern outcomes that the reset table
+gave loosely when a host reset follows a core reset or meets a write still
+in the engine. The table was reworded for each; the RTL did not change
+after round E.
 
 .. list-table::
    :header-rows: 1
@@ -483,3 +489,43 @@ request as in release 1.1 (round E reviews that form).
      - minor
      - The first two are gone with D1; the third holds again.
      - specification and interface reference
+   * - E1
+     - A write answered OKAY after a core reset, then a host reset two or
+       three ``clk`` edges after its request rose: the ``clk`` side was still
+       settling and took nothing, so the write was lost, where the host-reset
+       row said it was carried out.
+     - medium
+     - The row now turns on the ``clk`` side taking the request, and says
+       when it is not idle (16 cycles after a core reset, or while it
+       finishes an abandoned access).
+     - reset table; ``reset_window`` part 2 covers an idle ``clk`` side only
+   * - E2
+     - A table write held through a core reset, then a host reset 1 to 27
+       cycles after ``rst_n`` rose, with no overlap: dropped, where the
+       table-write row said carried out.
+     - medium
+     - The table-write row gives the pickup time (30 to 32 cycles after
+       ``rst_n`` rises) and drops the write on a host reset before it.
+     - reset table; no bench case of its own
+   * - E3
+     - A table write taken by the ``clk`` side and abandoned by a host reset
+       reads ``STATUS`` bit 1 as 0 while it waits in the engine, and a later
+       core reset drops it.
+     - medium
+     - Not changed in the RTL; the host-reset row states both. A busy bit
+       from the ``clk`` side would need a new synchronizer and a further
+       change of both domains.
+     - reset table; no bench case of its own
+   * - E4
+     - The first access after a core reset starts 16 cycles after the core
+       leaves reset, not 15.
+     - minor
+     - The specification and the table say 16.
+     - ``reset_window`` part 1
+   * - E5
+     - A table write applied twice was defined by an acknowledge that the
+       ports do not show.
+     - minor
+     - The table names the window: the engine finishing the write in the
+       last three cycles before the reset nets assert.
+     - reset table; no bench case of its own

@@ -463,27 +463,34 @@ Resets
    * - ``rst_n`` high
      - the core leaves reset 15 cycles later; ``STATUS`` bit 0 clears
        within six ``hclk`` cycles after that, and the ``clk`` side starts
-       the first crossing access 15 cycles after the core leaves reset
+       the first crossing access 16 cycles after the core leaves reset
    * - ``rst_n`` low during a crossing read
      - answered OKAY, with the values of the cycle in which the ``clk``
        side took it, if its data reach the slave before the core reset
        state; otherwise ERROR, with no effect
    * - ``rst_n`` low after a table write answered OKAY
-     - the write is carried out, before the core reset if the ``clk`` side
-       finished it and otherwise once the core leaves reset; while it waits
-       ``STATUS`` bit 1 reads 1. A write whose acknowledge the reset lowered
-       is applied again with the same word, and a loop-state update made by
-       a window in between is then overwritten
+     - carried out, before the core reset if the ``clk`` side finished it
+       and otherwise once the core leaves reset, 30 to 32 cycles after
+       ``rst_n`` rises; while it waits ``STATUS`` bit 1 reads 1. A host
+       reset that falls before then drops it (``both``). A write that the
+       engine finishes in the last three cycles before the reset nets
+       assert is applied again with the same word, and a loop-state update
+       made by a window in between is then overwritten
    * - ``rst_n`` low after a register write answered OKAY
      - the register reads its reset value after the reset
    * - ``hresetn`` low
-     - the slave and the crossing's ``hclk`` side reset at once, and the
-       slave drives ``ahb_readyout`` high with OKAY. A write answered OKAY
-       is carried out if a ``clk`` edge comes between the rise of its
-       request and the fall of ``hresetn``, and dropped otherwise. The
-       request rises at the ``hclk`` edge after the payload is taken, which
-       is the end of the data phase, or the edge before for a write that
-       waited for the crossing
+     - the slave and the crossing's ``hclk`` side reset at once, and the slave drives ``ahb_readyout`` high with OKAY. A write
+       answered OKAY is carried out if the ``clk`` side takes its request
+       before it sees ``hresetn`` fall, and dropped otherwise. The request
+       rises at the ``hclk`` edge after the payload is taken, which is the
+       end of the data phase, or the edge before for a write that waited
+       for the crossing. An idle ``clk`` side takes it two ``clk`` edges
+       later, so the write is carried out if a ``clk`` edge comes between
+       the rise of the request and the fall of ``hresetn``; the ``clk``
+       side is not idle until 16 cycles after a core reset ends, nor while
+       it finishes an access that an earlier host reset abandoned. A write
+       that the ``clk`` side has taken is completed, while ``STATUS`` bit
+       1 reads 0, and a core reset before the engine finishes it drops it
    * - ``hresetn`` high
      - the slave accepts a transfer in the first ``hclk`` cycle; a crossing
        access then waits until the ``clk`` side is idle
@@ -496,8 +503,7 @@ Resets
 
 Minimum low times are 16 ``clk`` cycles for ``rst_n`` and 4 ``hclk``
 cycles for ``hresetn``, with both clocks running. Each reset alone defines
-its own domain from an unknown state. A table write held through a core
-reset is taken 30 to 33 ``clk`` cycles after ``rst_n`` rises.
+its own domain from an unknown state.
 
 A low half answered ERROR does not load the write holding register, which
 keeps the last low half answered OKAY. A high half answered OKAY after it

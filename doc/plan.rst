@@ -1129,9 +1129,9 @@ layout.
   1.1. An access that the ``clk`` side has not taken is withdrawn, and one
   that it has taken is completed without an acknowledge. The ``hclk`` side
   is then defined by ``hresetn`` alone, from any state.
-* After a core reset the ``clk`` side starts no request for 15 cycles, by
+* After a core reset the ``clk`` side starts no request for 16 cycles, by
   which time the ``hclk`` side sees the core out of reset. A held table
-  write is therefore taken 30 to 33 cycles after ``rst_n`` rises.
+  write is therefore taken 30 to 32 cycles after ``rst_n`` rises.
 
 A longer lead alone, covering a table write that waits up to 800 cycles for
 the end of a window, would lengthen the core reset latency to over 800
@@ -1153,26 +1153,34 @@ host reset alone could then start a write that no host issued.
    * - ``rst_n`` high
      - the core leaves reset 15 cycles later; ``STATUS`` bit 0 clears within
        six ``hclk`` cycles after that, and the ``clk`` side starts the first
-       crossing access 15 cycles after the core leaves reset
+       crossing access 16 cycles after the core leaves reset
    * - crossing read in flight
      - answered OKAY, with the values of the cycle in which the ``clk`` side
        took it, if its data reach the slave before the core reset state;
        otherwise ERROR, with no effect
    * - table write answered OKAY
      - carried out, before the core reset if the ``clk`` side finished it
-       and otherwise once the core leaves reset; while it waits ``STATUS``
-       bit 1 reads 1. A write whose acknowledge the reset lowered is
-       applied again with the same word, and a loop-state update made by a
-       window in between is then overwritten
+       and otherwise once the core leaves reset, 30 to 32 cycles after
+       ``rst_n`` rises; while it waits ``STATUS`` bit 1 reads 1. A host
+       reset that falls before then drops it (``both``). A write that the
+       engine finishes in the last three cycles before the reset nets
+       assert is applied again with the same word, and a loop-state update
+       made by a window in between is then overwritten
    * - register write answered OKAY
      - the register reads its reset value after the reset
    * - ``hresetn`` low
      - the slave and the crossing's ``hclk`` side reset at once. A write
-       answered OKAY is carried out if a ``clk`` edge comes between the rise
-       of its request and the fall of ``hresetn``, and dropped otherwise.
-       The request rises at the ``hclk`` edge after the payload is taken,
-       which is the end of the data phase, or the edge before for a write
-       that waited for the crossing
+       answered OKAY is carried out if the ``clk`` side takes its request
+       before it sees ``hresetn`` fall, and dropped otherwise. The request
+       rises at the ``hclk`` edge after the payload is taken, which is the
+       end of the data phase, or the edge before for a write that waited
+       for the crossing. An idle ``clk`` side takes it two ``clk`` edges
+       later, so the write is carried out if a ``clk`` edge comes between
+       the rise of the request and the fall of ``hresetn``; the ``clk``
+       side is not idle until 16 cycles after a core reset ends, nor while
+       it finishes an access that an earlier host reset abandoned. A write
+       that the ``clk`` side has taken is completed, while ``STATUS`` bit
+       1 reads 0, and a core reset before the engine finishes it drops it
    * - both
      - each reset acts by its own row. A host reset drops a write whose
        request it clears before the ``clk`` side takes it, a held table
