@@ -277,16 +277,179 @@ The target fails where the new registers are missing; on release 1.0's
 layout it printed ``worst_paths: FAIL flat_func_slow change
 from_high_water: no such registers`` and ended with an error.
 
-Release 1.2 fix (in progress)
------------------------------
+Release 1.2 fix on the routed top
+---------------------------------
 
-Both runs were made in the working build on release 1.1's final database.
-F1 (cones copied whole: 89 registers rewired, 287 cells added, 262
-removed, 580 nets routed again) left 1412 router violations and 18 antenna
-violations after 8 calls; the stage stopped on them. Global routing left an
-overflow of 277 around the AHB slave and crossing (x 2920 to 3075 um, y 100
-to 230 um), and the violations sat there, mostly on Metal5. F2 (start gates
-rewired in place: 235 pins of 172 gates, 121 cells added, 104 removed, 296
-nets; slow setup +0.131 ns after repair) still left 447 violations, 9
-antenna violations and 24 wiring faults after 8 calls, in the same place.
-Release 1.1's change routed there in 3 calls. The cause is not found.
+Release 1.2 fixes review finding Q3 by a second ECO, on release 1.1's
+routed top, with the same stages (``tools/layout_fix.mk``): the sources
+are release 1.1's copy with ``eco/reset_window.patch`` and
+``eco/reset_hold.patch`` applied in turn (``build/eco/fix_src``), the cones
+of the registers of ``eco/reset_hold.registers`` are taken from the
+netlist synthesized from them, and the change stages run on release 1.1's
+``final.odb``, which ``make`` rebuilds along the chain 1.0, 1.1. The
+partition is not touched. Every run below was made in the working build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What changed
+     - Result
+   * - F1
+     - cones copied whole (first form of the fix)
+     - 287 cells added, 580 nets routed again; 1412 router violations left
+       after 8 calls, over and beside the calibration SRAM
+   * - F2
+     - start gates rewired in place (235 pins of 172 gates)
+     - 121 cells added, 296 nets; 447 violations and 24 wiring faults left
+       after 8 calls, in the same place
+   * - F3
+     - a route call that does not halve the violations makes every signal
+       net lose its wires and route again along its kept global route
+     - routed clean in one further call; sign-off failed ``structure`` (a
+       loop through ``_18542_``, the ``core_busy`` gate that the rewiring
+       reused while its output stood for the old function elsewhere) and
+       ``crossings`` (``hresetn`` as data at the request, review finding D3)
+   * - F4
+     - fix after review round D (``hresetn`` resets the request again);
+       ``eco_cones.py`` refuses cones that take a start net whose driver
+       they rewire
+     - the check stopped the cones on ``_00715_`` and ``_09527_``, so the
+       cones are now copied whole
+   * - F5
+     - cones copied whole
+     - routed clean; sign-off ``slack`` failed by 0.014 ns at slow, from
+       ``u_quad0/cfg_ack`` to ``u_config_engine.read_data[61]``, a path
+       that the stage's own extraction read at +0.470 ns
+   * - F6
+     - the change repair keeps 0.5 ns more setup slack where every net was
+       routed again
+     - every sign-off check passes but those that run the bench, whose
+       reset model was still release 1.1's (run S4 below)
+
+Routing
+~~~~~~~
+
+On release 1.1's top the change's wires could not be routed among the
+kept ones. The incremental route of the 600 touched nets left 995
+violations after the first call and 1009 after the second, and the router
+gave its reason as more nets than tracks at the calibration SRAM's top
+right corner (x 2920 to 3110 um, y 70 to 230 um), where Metal5 over the
+SRAM and the channel above it carry the strip's east-west traffic. Ripping
+up only the nets near the markers made it worse (5,794 violations), and a
+longer time limit did not close it either. Routing every signal net again
+along its kept global route, so that the router could assign every track
+of the crowded places anew, closed in one call (0 violations, 0 antenna
+violations, 0 wiring faults). The stage does this only when a call leaves
+more than half of the previous call's violations, so release 1.1's change,
+which fell from 476 to 12 to 0, routes as before and its route stage stays
+byte-identical to C3's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 fix (F6)
+   * - registers rewired, registers added
+     - 89, 15 (``lead`` x10 and ``settle`` x4 on ``clk``, ``posting`` on
+       ``hclk``)
+   * - cells added by the change, dead cells removed
+     - 293, 263
+   * - cells added by the change repair
+     - 353 (3524 um2)
+   * - nets touched by the change
+     - 600
+   * - untouched nets routed again
+     - 21,471, every other signal net, since the incremental route did not
+       close
+   * - ``frozen``: ports, pins, pin order, outline, placement, clock tree
+     - unchanged, but for the 263 removed cells and the 15 new clock sinks
+
+Timing before and after
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's worst slack of the top in ``func``, before the fix (release
+1.1's top, sign-off of the working build whose layout is byte-identical to
+run C3's) and after it (run S4, ``signoff run`` of ``riverbed_cpc_fix`` on
+the layout of F6). The reset nets of the core are driven by the same
+registers as before, now fed by the lead; their recovery and removal
+figures are shown at every corner. ``shift`` gives the same setup, hold
+and removal figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check, corner
+     - Release 1.1 (ns)
+     - Release 1.2 fix, S4 (ns)
+     - Worst path after the fix
+   * - setup, slow
+     - +0.039
+     - +0.104
+     - ``hresetn`` to the host-reset synchronizer (``set_max_delay``)
+   * - setup, typical
+     - +1.080
+     - +1.143
+     - the same
+   * - setup, fast
+     - +1.676
+     - +1.726
+     - the same
+   * - hold, slow
+     - +0.444
+     - +0.428
+     - ``u_snapshot_pipe.second_data[17]`` to a scan input
+   * - hold, typical
+     - +0.255
+     - +0.253
+     - ``u_combiner.cal_set[411]`` to a scan input
+   * - hold, fast
+     - +0.143
+     - +0.139
+     - the same
+   * - recovery, slow
+     - +1.954
+     - +1.982
+     - ``rst_pipe_top_final`` to ``u_report_queue.stored[6]``
+   * - recovery, fast
+     - +5.667
+     - +5.683
+     - the same
+   * - removal, slow
+     - +0.753
+     - +0.747
+     - ``hresetn`` to ``u_ahb_crossing.posting``
+   * - removal, fast
+     - +0.249
+     - +0.274
+     - ``hresetn`` to ``u_ahb_slave.ahb_rdata[26]``
+
+The ``hresetn`` bound gained 0.065 ns at slow: its net was routed again
+with every other, and the repair of F6 kept 0.7 ns of margin in the
+stage's own timing. The 0.016 ns lost on hold at slow and 0.004 ns at fast
+are scan-input paths whose wires were routed again; no start cell was
+resized or moved.
+
+Paths through the fix
+~~~~~~~~~~~~~~~~~~~~~
+
+``make fix-paths`` reads both levels flat in ``func`` with the fix's
+constraints and the layout flow's parasitics of F6.
+
+::
+
+    worst_paths: flat_func_slow change from_new_registers max slack 5.514 from u_reset_pipe.lead[9]$_DFF_P_/Q to u_reset_pipe.core_busy$_DFF_P_/D
+    worst_paths: flat_func_slow change to_request max slack 8.189 from hresetn to u_ahb_crossing.request$_DFFE_PN0P_/RESET_B
+    worst_paths: flat_func_slow change to_payload max slack 1.884 from ahb_addr[10] to u_ahb_crossing.core_data[35]$_DFFE_PP_/D
+    worst_paths: flat_func_slow change to_crossing_state max slack 5.180 from u_reset_pipe.rst_pipe_top_final$_DFF_P_/Q to u_ahb_crossing.core_request$_DFF_PP0_/RESET_B
+    worst_paths: flat_func_slow change to_reset_pins min slack 0.724 from hresetn to u_ahb_crossing.posting$_DFF_PN0_/RESET_B
+    worst_paths: flat_func_fast change from_new_registers min slack 0.181 from u_reset_pipe.lead[2]$_DFF_P_/Q to u_reset_pipe.lead[3]$_DFF_P_/D
+    worst_paths: flat_func_fast change to_request min slack 0.177 from u_ahb_crossing.u_core_busy_sync.first$_DFF_P_/Q to u_ahb_crossing.request$_DFFE_PN0P_/SCD
+    worst_paths: flat_func_fast change to_payload min slack 0.163 from u_ahb_crossing.core_data[44]$_DFFE_PP_/Q to u_ahb_crossing.core_data[46]$_DFFE_PP_/SCD
+    worst_paths: flat_func_fast change to_reset_pins min slack 0.259 from hresetn to u_ahb_crossing.posting$_DFF_PN0_/RESET_B
+
+S4 passed every check but those that run the bench on the fixed sources
+(``bench``, ``coverage``, ``mutants``, ``gatesim``, ``power``, ``ir``) and
+the two that follow from them (``goals``, ``record``): the testbench in the
+patch still modelled release 1.1's reset latency. ``drc`` passed with the
+kit's extra rules in 1030 s.
