@@ -257,7 +257,11 @@ ACTIVITY_DIR := $(CHECKS)/activity
 ACTIVITY_BINARY := $(ACTIVITY_DIR)/obj/Vriverbed_tb
 ACTIVITY_SAIF := $(ACTIVITY_DIR)/workload.saif
 ACTIVITY_RUN = $(call design_field,next(run for run in d['bench']['plusargs'] if '+test=workload' in run.split())) +period_ns=$(BENCH_PERIOD)
-ACTIVITY_SOURCES = tb/cell_models.sv $(QUAD_CHECK_NETLIST) $(TOP_CHECK_NETLIST) $(BENCH_FILES) tb/riverbed_tests.svh tb/activity_window.sv
+# the testbench of the release under check, which a patch in eco/ may have changed
+check_bench_field = $(shell python3 -c "import json; d = json.load(open('$(CHECK_DESIGN_FILE)')); print($1)")
+ACTIVITY_BENCH = $(call check_bench_field,' '.join(d['bench']['files']))
+ACTIVITY_INC = $(call check_bench_field,(d['bench'].get('inc') or ['tb'])[0])
+ACTIVITY_SOURCES = tb/cell_models.sv $(QUAD_CHECK_NETLIST) $(TOP_CHECK_NETLIST) $(ACTIVITY_BENCH) $(ACTIVITY_INC)/riverbed_tests.svh tb/activity_window.sv
 
 # the netlists are hashed rather than named as prerequisites, so that this check never starts a layout run
 $(ACTIVITY_DIR)/inputs.sha: FORCE
@@ -265,10 +269,10 @@ $(ACTIVITY_DIR)/inputs.sha: FORCE
 
 $(ACTIVITY_BINARY): $(ACTIVITY_DIR)/inputs.sha $(SCAN_DIR)/cells.v
 	mkdir -p $(ACTIVITY_DIR)
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --timescale 1ns/1ps -Itb --top-module riverbed_tb \
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --timescale 1ns/1ps -I$(ACTIVITY_INC) --top-module riverbed_tb \
 		-j $(CHECK_THREADS) --output-split 4000 -MAKEFLAGS 'OPT_FAST=-O1 OPT_SLOW=-O1' --trace-saif --trace-underscore \
 		--Mdir $(ACTIVITY_DIR)/obj $(SCAN_DIR)/cells.v tb/cell_models.sv $(BENCH_MACROS) $(QUAD_CHECK_NETLIST) $(TOP_CHECK_NETLIST) \
-		$(BENCH_FILES) tb/activity_window.sv > $(ACTIVITY_DIR)/build.log 2>&1 || { grep -m 10 "%Error" $(ACTIVITY_DIR)/build.log; exit 1; }
+		$(ACTIVITY_BENCH) tb/activity_window.sv > $(ACTIVITY_DIR)/build.log 2>&1 || { grep -m 10 "%Error" $(ACTIVITY_DIR)/build.log; exit 1; }
 
 # the whole run must pass; the window runs from the first symbol to the end of the drain
 $(ACTIVITY_SAIF): $(ACTIVITY_BINARY)
