@@ -17,7 +17,7 @@ bench-four-state: $(POPPY_DIR)/files.f
 		start=""; \
 		if [[ "$$args" == *rand+reset* ]]; then start="-initreg random:$$seed"; fi; \
 		status=0; \
-		poppy sim -f $(POPPY_DIR)/files.f -DFUNCTIONAL -I tb --timescale 1ns/1ps --cache $(POPPY_DIR)/cache \
+		poppy sim -f $(POPPY_DIR)/files.f -DFUNCTIONAL -I $(BENCH_INC) --timescale 1ns/1ps --cache $(POPPY_DIR)/cache \
 			--top riverbed_tb --seed $$seed $$start $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1 || status=$$?; \
 		if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
 			echo "four-state: $$name passed"; \
