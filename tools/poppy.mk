@@ -1,6 +1,8 @@
 # the testbench runs in Poppy, with the same plusargs as in Verilator
 
 POPPY_DIR := $(BUILD)/bench/poppy
+# the testbench folder of the design under test; a patched copy names its own
+BENCH_INC ?= tb
 
 .PHONY: bench-four-state
 
