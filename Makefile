@@ -114,6 +114,26 @@ release-sources: $(if $(filter 1.1,$(RELEASE)),change-source,$(if $(filter 1.2,$
 	cp -r $(addprefix $(call release_source_folder,$(RELEASE))/,$(CHANGE_FOLDERS)) $(RELEASE_SOURCES)/
 	@echo "release-sources: the sources of release $(RELEASE) are in $(RELEASE_SOURCES)"
 
+# bench runs of a patched copy of the sources; they run inside the copy, so that the copy's own
+# tb/bench.mk includes its own testbench folder, from a design file whose paths lead into the copy
+patched_design = python3 -c "import json, sys; d = json.load(open(sys.argv[1])); p = sys.argv[2] + '/'; \
+	f = lambda x: x[len(p):] if x.startswith(p) else x; d['files'] = [f(x) for x in d['files']]; \
+	d['bench']['files'] = [f(x) for x in d['bench']['files']]; d['bench']['inc'] = [f(x) for x in d['bench'].get('inc', [])]; \
+	json.dump(d, open(sys.argv[3], 'w'), indent=2)"
+patched_bench = $(patched_design) $1 $2 $2/bench.json && \
+	$(MAKE) --no-print-directory -C $2 -f tb/bench.mk bench SHELL=bash BENCH_DESIGN=bench.json \
+		BUILD=$(abspath $(BUILD)) BENCH_DIR=$(abspath $(BUILD))/$3
+
+# the reset_window run on release 1.1's sources, which it was written to show failing, and every run
+# on release 1.2's
+.PHONY: bench-window-1.1 bench-1.2
+
+bench-window-1.1: window-source
+	$(call patched_bench,designs/riverbed_cpc_window.json,$(WINDOW_SOURCE),bench_window_1_1)
+
+bench-1.2: fix-source
+	$(call patched_bench,designs/riverbed_cpc_fix.json,$(FIX_SOURCE),bench_1_2)
+
 # the partition first, since the top's check of levels reads its report
 signoff: release-layout views
 	status=0; \

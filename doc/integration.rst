@@ -60,6 +60,36 @@ with its reason.
 The partition's own views (GDS, LEF, Liberty, netlist, parasitics) lie
 under ``build/layout/antenna_quad/``. The chip does not need them.
 
+Release 1.2 against release 1.1
+-------------------------------
+
+Release 1.2 fixes review finding Q3, a posted write answered OKAY and lost
+across a core reset, by a second ECO on release 1.1's routed top
+(specification, Release 1.2 change). For the chip:
+
+* Reset latency: the core resets 15 ``clk`` cycles after ``rst_n`` falls
+  and leaves reset 15 cycles after it rises (5 and 5 before). ``STATUS``
+  bit 0 now reads 1 before the core resets, within six ``hclk`` cycles,
+  and the first crossing access after a core reset starts 16 cycles after
+  the core leaves reset. The minimum low times are unchanged.
+* Register behaviour: a table write answered OKAY is carried out across a
+  core reset, once the core leaves reset if it was still waiting, with
+  ``STATUS`` bit 1 at 1 meanwhile. A host reset withdraws a request that
+  the ``clk`` side has not taken, as before. The interface reference,
+  Resets, gives every case.
+* Ports, pins, pin order and outline are those of release 1.1: the sign-off
+  ``frozen`` check compares them with release 1.1's layout and finds no
+  change. Every signal net of the top was routed again, so the abstract
+  ``riverbed_cpc.lef`` differs from release 1.1's in the antenna values
+  of 648 pins alone; pin shapes, layers and obstructions are unchanged. A
+  chip antenna check should read the new abstract.
+* Scan: the 14 new ``clk`` flip-flops are in the strip's chain 18, now 1025
+  flip-flops long, and the new ``hclk`` flip-flop in chain 19, now 200.
+* Timing views: rewritten from the fixed layout, each corner in a session
+  of its own; the latency table and port-budget slacks are regenerated.
+* The partition ``antenna_quad`` is unchanged: its GDS and DEF are
+  byte-identical to release 1.0's.
+
 Release 1.1 against release 1.0
 -------------------------------
 
@@ -142,7 +172,8 @@ table below gives per corner: about 4.1 ns at slow and 1.7 ns at fast on
 .. include:: latency.rst
 
 ``rst_n`` may be asserted at any time, independently of ``clk``, and is
-synchronized inside the block on assertion and release. ``hresetn`` is
+synchronized inside the block on assertion and release; the core's
+registers reset 15 ``clk`` cycles after it changes. ``hresetn`` is
 asserted at any time and released synchronously to ``hclk``, as AHB
 requires; its release is timed as an input against ``hclk``.
 
@@ -192,12 +223,13 @@ their ports. There are 20 chains, each on its own clock.
    * - ``scan_in[18]``, ``scan_out[18]``
      - strip
      - ``clk``
-     - 1011 (1004 in release 1.0; the seven ``QUEUE_LEVEL`` high-water
-       flops of release 1.1 are stitched into it)
+     - 1025 (1004 in release 1.0; the seven ``QUEUE_LEVEL`` high-water
+       flops of release 1.1 and the 14 reset-fix flops of release 1.2 are
+       stitched into it)
    * - ``scan_in[19]``, ``scan_out[19]``
      - strip
      - ``hclk``
-     - 199
+     - 200 (199 before release 1.2)
 
 The lengths are traced from the routed netlists by ``make check-scan``,
 which also shifts a pattern through every chain. No chain inverts. The

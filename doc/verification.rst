@@ -71,6 +71,10 @@ when every check held. The partition is tested where it stands, as
        ``hresetn`` alone with a ``QUEUE_LEVEL`` write in the crossing,
        ``rst_n`` alone in a window with a backlog, both resets together;
        reads from the first ``hclk`` cycle after ``rst_n`` rises
+   * - ``reset_window`` (release 1.2)
+     - each reset alone and both together at their minimum lengths across
+       table writes, a register write and a crossing read between clocks,
+       judged against the reset table (section Release 1.2)
 
 Every run also checks the snapshot bus on every beat and gap (R13) and the
 form of AHB responses. The R4 recursion bound is an assertion in the
@@ -173,6 +177,49 @@ broken copies of the changed RTL, were made on the same RTL and testbench
 before the release commit, not in C3; ``make own-checks-bad`` was not run
 for release 1.1, since no own check changed.
 
+Release 1.2
+-----------
+
+The run ``reset_window`` (``+test=reset_window +seed=10``) was written from
+the interface reference's reset table, first release 1.1's. It applies
+``rst_n`` alone at its minimum length at every ``clk`` offset across a
+calibration and a loop-state table write between clocks at several ``hclk``
+phases, across a register write and a crossing read, then reads every
+table and register back; it applies ``hresetn`` alone and both resets
+together at their minimum lengths in each cycle of such a transfer. Every
+write answered OKAY must be found, every transfer made while the logic
+behind the slave is in reset must be answered ERROR, and each case must
+have the one outcome of the table; a case within 2% of a ``clk`` cycle of
+a coinciding edge accepts either.
+
+On release 1.1's sources (``make bench-window-1.1``) it fails, as review
+finding Q3 says, and stays in as a listed miss of that release: 69 of 588
+``rst_n`` cases (a table write answered OKAY and lost, ``rst_n`` from 8
+cycles before to 4 after its address phase, at every phase tried) and 3 of
+168 ``hresetn`` cases; BENCH FAIL, 117 errors.
+
+Release 1.2's patch moves the run and the bench's reset model to release
+1.2's table: the core reset 15 cycles after ``rst_n``, requests one
+``hclk`` edge after the payload is taken, the host-reset row, and a held
+table write, which must keep ``STATUS`` bit 1 at 1 from its request until
+15 ``clk`` cycles after the core leaves reset and then be found in its
+table. The bench sees the design through its ports only, so the cycle in
+which the ``clk`` side takes a held write is not measured; the 30 to 32
+cycles of the reset table follow from the RTL's 15-cycle lead, its
+16-cycle start delay and the request synchronizer. The run's figures on
+release 1.2's sources are in the release record (runs/release.rst, run C4).
+
+The other runs changed only where release 1.2 changes what the ports show:
+the wait after a core reset in ``resets`` and ``drops``, the bound on
+``STATUS`` bit 0 in ``errors``, the planning of aimed reads in
+``queue_level`` and the timing of its ``QUEUE_LEVEL`` writes, and in
+``resets`` a write whose request meets ``hresetn``, which the host-reset
+row now decides. ``queue_level`` had one further fault of its own, seen
+once the crossing took a request one edge later: two aimed reads were sent
+before the previous read's handshake had cleared, were taken two or three
+edges late, and set a false bound on the offset (57 to 56). Each aimed read
+now waits for ``STATUS`` bit 1 to read 0 first; its checks are unchanged.
+
 Known weaknesses
 ----------------
 
@@ -197,22 +244,27 @@ Known weaknesses
   port budgets' reference registers from it, so their per-level slacks
   differ from sign-off's by up to 0.12 ns (runs/paths.rst, Against
   sign-off). Sign-off's figures are the ones signed off.
-* Review finding Q3 (design review, Release 1.1) is open: a write whose
-  address phase falls in the 40 to 60 ns between the core reset state
-  leaving for the ``hclk`` side and ``rst_n`` reaching the core
-  registers is answered OKAY and lost. It is a fault of release 1.0's
-  reset pipeline, and no bench run checks it.
+* Review finding Q3 (design review, Release 1.1) is a fault of releases
+  1.0 and 1.1: a write whose address phase falls in the 40 to 60 ns
+  between the core reset state leaving for the ``hclk`` side and
+  ``rst_n`` reaching the core registers is answered OKAY and lost. The
+  run ``reset_window`` shows it on release 1.1's sources and passes on
+  release 1.2's (section Release 1.2).
 * In release 1.1 the ``queue_level`` run judges a read against every
   cycle in which the ``clk`` side may take it, since the ports do not show
   when a report is accepted; the level's exact value in a given cycle is
   checked only where aimed accesses have fixed that cycle.
 * Skew is measured as the spread of late arrivals, without the spread
   between early and late derates.
-* Release 1.2 is in progress and not verified. The bench run
-  ``reset_window`` (``make bench-window-1.1``) fails on release 1.1's
-  sources, as review finding Q3 says: 69 of 588 ``rst_n`` cases (a table
-  write answered OKAY and lost, ``rst_n`` from 8 cycles before to 4 after
-  its address phase, at every phase tried) and 3 of 168 ``hresetn`` cases
-  (a write answered OKAY up to about 6 ns before ``hresetn`` fell, then
-  dropped); BENCH FAIL, 117 errors. It has not been run on the fix, whose
-  15-cycle core reset latency the bench's reset model does not yet follow.
+* Some outcomes of release 1.2's reset table have no bench case of their
+  own: a host reset meeting a write that the ``clk`` side took and that an
+  earlier host reset abandoned, a write applied twice across a core reset,
+  and a high half answered OKAY after a low half answered ERROR (design
+  review, Release 1.2 change, findings A1, A6, B5, E1 to E3 and E5).
+  ``reset_window`` checks the host-reset row with an idle ``clk`` side
+  only.
+* The pickup time of a held table write (30 to 32 ``clk`` cycles after
+  ``rst_n`` rises) is not checked by any run: the bench does not reach
+  inside the design, and at the ports ``reset_window`` checks only that
+  ``STATUS`` bit 1 stays at 1 until 15 cycles after the core leaves reset
+  and that the write is then in its table.
