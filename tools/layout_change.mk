@@ -34,6 +34,8 @@ change-views: $(CHANGE_VIEWS)
 $(BUILD)/eco/inputs.sha: FORCE
 	$(call refresh-stamp,$(sort $(wildcard $(addsuffix /*,$(CHANGE_FOLDERS)))) $(CHANGE_PATCH),)
 
+# the constraints come with the copy; make must not take them for intermediate files and delete them
+.NOTINTERMEDIATE: $(CHANGE_SOURCE)/constraints/%.sdc
 $(CHANGE_SOURCE)/constraints/%.sdc: $(CHANGE_SOURCE)/applied ;
 
 $(CHANGE_SOURCE)/applied: $(BUILD)/eco/inputs.sha

@@ -46,6 +46,8 @@ $(WINDOW_SOURCE)/applied: $(BUILD)/eco/window_inputs.sha
 $(BUILD)/eco/fix_inputs.sha: $(WINDOW_SOURCE)/applied FORCE
 	$(call refresh-stamp,$$(find $(WINDOW_SOURCE) -type f -not -name applied | LC_ALL=C sort) $(FIX_PATCH),)
 
+# the constraints come with the copy; make must not take them for intermediate files and delete them
+.NOTINTERMEDIATE: $(FIX_SOURCE)/constraints/%.sdc
 $(FIX_SOURCE)/constraints/%.sdc: $(FIX_SOURCE)/applied ;
 
 $(FIX_SOURCE)/applied: $(BUILD)/eco/fix_inputs.sha
