@@ -40,3 +40,17 @@ riverbed_cpc_eco,setup_slack_ns,0.038918
 riverbed_cpc_eco,synth_cells,12333
 riverbed_cpc_eco,timed_endpoints,16686
 riverbed_cpc_eco,wire_length_um,3.83922e+06
+riverbed_cpc_fix,bench_symbol_cycles,572
+riverbed_cpc_fix,cell_area_um2,385885
+riverbed_cpc_fix,core_area_um2,6.56923e+06
+riverbed_cpc_fix,die_area_um2,6.61675e+06
+riverbed_cpc_fix,excepted_endpoints,1206
+riverbed_cpc_fix,exceptions,26
+riverbed_cpc_fix,hold_slack_ns,0.139114
+riverbed_cpc_fix,max_delays_ns,38
+riverbed_cpc_fix,period_ns,8.47
+riverbed_cpc_fix,power_mw,60.6857
+riverbed_cpc_fix,setup_slack_ns,0.104432
+riverbed_cpc_fix,synth_cells,12335
+riverbed_cpc_fix,timed_endpoints,16756
+riverbed_cpc_fix,wire_length_um,3.83135e+06
