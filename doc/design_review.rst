@@ -269,10 +269,14 @@ crossing with simple stand-ins for the SRAM and synchronizers.
        OKAY and lost, so a transfer is accepted while the logic behind it is
        in reset.
      - serious
-     - Not fixed in release 1.1. Release 1.2's fix (specification, Release
-       1.2 change) is in progress; see Release 1.2 change below.
-     - open; bench run ``reset_window`` fails on release 1.1 (verification
-       document)
+     - Not fixed in release 1.1. Fixed in release 1.2 (specification,
+       Release 1.2 change): the reset nets follow ``rst_n`` by 15 cycles,
+       and a table write answered OKAY is held through a core reset; see
+       Release 1.2 change below.
+     - closed in release 1.2: bench run ``reset_window`` fails on release
+       1.1's sources (run B1, 69 of 588 ``rst_n`` and 3 of 168 ``hresetn``
+       cases) and passes on release 1.2's in the clean-checkout run C4
+       (sign-off ``bench``) and in the four-state simulator (run P1)
    * - Q4
      - The new ``queue_high_water`` flops load the request payload in the
        idle state on the synchronized request. Left out of the payload

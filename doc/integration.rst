@@ -12,17 +12,18 @@ Views
 
 ``make views`` writes the hand-off views under ``build/layout/`` from the
 committed sources. They are not kept in the repository. The views of
-release 1.1 are those that ``make views`` wrote in the clean-checkout run
-C3 of commit ``1baf92e`` (``runs/release.rst``), from the changed top in
-``build/layout/riverbed_cpc_eco/``, where every check in the table below
-passed. Release 1.0's views were written in run C2 of commit ``687e51e``
-under ``build/layout/riverbed_cpc/``.
+release 1.2 are those that ``make views`` wrote in the clean-checkout run
+C4 of commit ``fca9ff6`` (``runs/release.rst``), from the fixed top in
+``build/layout/riverbed_cpc_fix/``, where every check in the table below
+passed. Release 1.1's views were written in run C3 of commit ``1baf92e``
+under ``build/layout/riverbed_cpc_eco/``, and release 1.0's in run C2 of
+commit ``687e51e`` under ``build/layout/riverbed_cpc/``.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - File under ``build/layout/riverbed_cpc_eco/`` (release 1.1)
+     - File under ``build/layout/riverbed_cpc_fix/`` (release 1.2)
      - Checked by
    * - assembled GDS, top cell ``riverbed_cpc`` with the four partitions
        and every SRAM
@@ -52,8 +53,8 @@ The timing views are written from the routed layout and its extracted
 parasitics, with constraints that leave out the ports' driving cells, so
 that no arc carries a driver of the slow library. The handed-over SDC is
 the top's own SDC with the reference register of each clock's port budgets
-written out by name (``u_combiner.finish_count[0]`` for ``clk`` and
-``u_ahb_crossing.core_data[12]`` for ``hclk``, the registers nearest the
+written out by name (in release 1.2 ``u_combiner.psi[60]`` for ``clk``
+and ``u_ahb_slave.read_holding[0]`` for ``hclk``, the registers nearest the
 mean clock arrival at all three corners). It keeps every crossing exception
 with its reason.
 
@@ -87,6 +88,10 @@ across a core reset, by a second ECO on release 1.1's routed top
   flip-flops long, and the new ``hclk`` flip-flop in chain 19, now 200.
 * Timing views: rewritten from the fixed layout, each corner in a session
   of its own; the latency table and port-budget slacks are regenerated.
+* Power: 60.69 mW on the workload (sign-off ``power``, run C4), against
+  59.86 mW in release 1.1; the four partitions count 9.19 mW each in both.
+* Static IR drop: 0.899% on VDD and 0.329% on VSS, both levels added
+  (``check-ir-drop``, run C4), against 0.878% and 0.341%.
 * The partition ``antenna_quad`` is unchanged: its GDS and DEF are
   byte-identical to release 1.0's.
 
@@ -151,10 +156,10 @@ TopMetal1 pins and the strip's TopMetal1 straps down to its Metal1 rails.
 The static drop limit is 3% of the supply per rail. Inside the block it is
 shared as 2.0% for a partition and 1.0% for the top, since the two drops
 add. Fed along all of its TopMetal2 straps, on the activity of the
-workload's measured window and at the worst corner, the block drops 0.878%
-on VDD (0.220% in a partition and 0.659% at the top) and 0.341% on VSS
-(``make check-ir-drop``, release 1.1 run C3; 0.880% and 0.341% in release
-1.0's run C2). The chip may therefore add up to
+workload's measured window and at the worst corner, the block drops 0.899%
+on VDD (0.220% in a partition and 0.680% at the top) and 0.329% on VSS
+(``make check-ir-drop``, release 1.2 run C4; 0.878% and 0.341% in release
+1.1's run C3). The chip may therefore add up to
 2.1% on VDD and 2.6% on VSS at the straps. Feeding the straps only at their
 ends adds the drop along 4.4 mm of TopMetal2, which the block's checks do
 not measure.

@@ -1083,8 +1083,8 @@ the tree of their neighbours, repaired and routed. The flops added are the
 seven of the highest level, on the ungated ``clk`` beside the configuration
 engine's registers.
 
-Release 1.2 change (not yet released)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Release 1.2 change
+~~~~~~~~~~~~~~~~~~
 
 The freeze is lifted a second time, for the fix of review finding Q3 alone.
 In releases 1.0 and 1.1 a posted write answered OKAY can be lost across a

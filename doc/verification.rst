@@ -220,6 +220,26 @@ before the previous read's handshake had cleared, were taken two or three
 edges late, and set a false bound on the offset (57 to 56). Each aimed read
 now waits for ``STATUS`` bit 1 to read 0 first; its checks are unchanged.
 
+What release 1.2 ran
+--------------------
+
+The clean-checkout run C4 (``runs/release.rst``) ran, on the partition of
+release 1.0 and on the fixed top, every check of the sign-off command that
+C3 ran, ``frozen`` comparing the fixed top with release 1.1's routed top.
+Its ``bench`` ran the ten runs of release 1.2's testbench, ``reset_window``
+among them, and ``gatesim``, ``power`` and ``mutants`` ran them on the
+netlists and mutants of the fixed top. C4 then ran every own check on the
+partition and the fixed top, the IR-drop check on the activity of release
+1.2's testbench, and the generated tables. The ten runs of release 1.2's
+testbench and the nine of the partition's in the four-state simulator
+(run P1, ``make bench-four-state``) and ``make own-checks-bad`` (every own
+check refused its bad input) were run on commit ``02503ef``, whose
+``rtl/``, ``model/``, ``tb/``, ``constraints/``, ``eco/``, ``scripts/``
+and ``tools/`` equal those of the release commit; they are not part of
+C4. The run ``reset_window`` on release 1.1's sources (run B1, ``make
+bench-window-1.1``) ran on commit ``8ace000``, whose sources of release
+1.1 and whose bench run equal the release commit's.
+
 Known weaknesses
 ----------------
 

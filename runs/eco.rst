@@ -453,3 +453,17 @@ S4 passed every check but those that run the bench on the fixed sources
 the two that follow from them (``goals``, ``record``): the testbench in the
 patch still modelled release 1.1's reset latency. ``drc`` passed with the
 kit's extra rules in 1030 s.
+
+Run S5 judged the same layout, rebuilt from commit ``8ace000`` in a fresh
+clone (the first attempt at the release run, stopped after its layouts and
+views), with the testbench that reaches the design through its ports
+only. Its frozen figures and slacks equal S4's, and ``bench``, ``gatesim``,
+``coverage``, ``mutants``, ``power`` and ``ir`` passed. Without the
+partition's own run in that build, ``levels`` failed, ``lvs`` could not
+take the partition as clean, ``drc`` checked the SRAMs inside the
+partitions and failed on 8,192 off-grid Metal1 pin shapes of the kit's
+SRAM cells (``RM_IHPSG13_1P_BLDRV``), and ``power`` left the partitions'
+power out (23.93 mW). After the partition's own run passed on the same
+build, ``signoff run --only power,levels --record`` gave 60.69 mW and
+``levels`` passed. S5's ``--record`` wrote the fixed top's rows of
+``runs/signoff.csv``, which the release run compares against.

@@ -1,5 +1,5 @@
-Clean-checkout runs, releases 1.0 and 1.1
-=========================================
+Clean-checkout runs, releases 1.0, 1.1 and 1.2
+==============================================
 
 .. list-table::
    :header-rows: 1
@@ -7,6 +7,9 @@ Clean-checkout runs, releases 1.0 and 1.1
    * - Release
      - Commit
      - Runs
+   * - 1.2
+     - ``fca9ff6``
+     - C4 (``make signoff``) and R4 (``make release``), below
    * - 1.1
      - ``1baf92e``
      - C3 (``make signoff``) and R3 (``make release``), below
@@ -15,6 +18,169 @@ Clean-checkout runs, releases 1.0 and 1.1
      - C2 and R2, section Release 1.0
 
 A fresh clone lists no tag, so each release is named by its commit.
+
+Release 1.2
+-----------
+
+Release 1.2 is signed off by one ``make signoff`` run from a fresh clone of
+commit ``fca9ff6`` with an empty build folder (C4), followed by ``make
+release`` on the same build (R4). Both ran with 8 layout threads and
+``signoff run -j 8``. As for C3, no sign-off lock lies beside the clone, so
+``lock`` is not applicable in C4 and R4. A first clean-clone attempt, on
+commit ``8ace000``, was stopped once its layouts and views were built,
+since ``runs/signoff.csv`` had no rows of the fixed top for the ``record``
+check; its build served run S5 (``runs/eco.rst``), which wrote them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Command
+     - Wall time
+     - Outcome
+   * - C4
+     - ``fca9ff6``
+     - ``make signoff`` in a fresh clone, empty build folder
+     - 6719 s
+     - exit code 0; SIGNOFF PASS for ``antenna_quad`` (29 checks passed)
+       and for the fixed top ``riverbed_cpc_fix`` (31 passed, ``frozen``,
+       ``levels`` and ``record`` among them); ``frozen-table-check`` passes
+       for both ECOs; own checks 7 of 7; generated tables and pictures
+       written
+   * - R4
+     - ``fca9ff6``
+     - ``make release`` on C4's build
+     - 1197 s
+     - exit code 0; SIGNOFF PASS at both levels with the release bars (29
+       and 31 checks passed, ``frozen`` among the top's); the kit's extra
+       DRC rules were not run, since a release of over 10,000 cells leaves
+       them out (C4 ran them at the top). R4 ran while C4's last own check,
+       the IR-drop check, was still running on the same build; neither
+       writes what the other reads
+   * - B1
+     - ``8ace000``
+     - ``make bench-window-1.1`` in the working tree, empty bench folder
+     - 2077 s (Verilator build included)
+     - BENCH FAIL, as review finding Q3 says: ``rst_n alone: 588 cases,
+       69 failed``, ``hresetn alone: 168 cases, 3 failed``, ``both
+       resets: 90 cases, 0 failed``; 117 errors
+   * - P1
+     - ``02503ef``
+     - ``make bench-four-state`` of release 1.2's testbench
+       (``BENCH_DESIGN=designs/riverbed_cpc_fix.json
+       BENCH_INC=build/eco/fix_src/tb``) and of the partition's
+       (``BENCH_DESIGN=designs/antenna_quad.json``)
+     - 6.6 s and 4.8 s
+     - every run passed: the ten of release 1.2, ``reset_window`` among
+       them (768, 168 and 90 cases, none failed; 68 table writes held
+       over the reset, against 69 in Verilator; the cause of the difference
+       was not traced), and the nine of the partition
+   * - own checks on bad inputs
+     - ``02503ef``
+     - ``make own-checks-bad`` with the release's check settings
+     - 46 s
+     - every own check refused its bad input (7 of 7)
+
+The commits after ``8ace000`` and ``02503ef`` up to ``fca9ff6`` change only
+``tools/layout_change.mk`` and ``tools/layout_fix.mk`` (the patched copies'
+constraints are no longer intermediate files that make deletes) and
+``runs/signoff.csv``; neither changes what the bench runs of B1 and P1
+read.
+
+C4 rebuilt the chain 1.0, 1.1, 1.2 from committed files. SHA-256 of its
+layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - ``final.gds``
+     - ``final.def``
+     - Against
+   * - partition ``antenna_quad``
+     - ``29edfaf8…``
+     - ``e4975d0e…``
+     - equal to release 1.0's run C2 and to C3
+   * - release 1.0's top, start of release 1.1's ECO
+     - ``d4abe508…``
+     - ``1c897a3f…``
+     - equal to C2 and C3
+   * - release 1.1's changed top, start of release 1.2's ECO
+     - ``afe0543e…``
+     - ``afe1e3fe…``
+     - DEF equal to C3's; C3's GDS digest was not recorded, and the GDS
+       is written from that DEF by the same stage
+   * - release 1.2's fixed top
+     - ``9a55f27a…``
+     - ``6f4dbbf6…``
+     - equal to those of the stopped attempt that S5 judged, as are
+       ``final.v`` (``9e41e567…``) and ``riverbed_cpc.lef``
+       (``0c79313f…``)
+
+Sign-off figures of C4
+~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+    SIGNOFF PASS antenna_quad: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    figures: bench_symbol_cycles=572 synth_cells=18352 die_area_um2=1.2779e+06
+      core_area_um2=1.2584e+06 cell_area_um2=4.1043e+05 wire_length_um=8.8601e+05
+      power_mw=9.1882 period_ns=8.47 setup_slack_ns=0.93719 hold_slack_ns=0.1105
+      timed_endpoints=15706 exceptions=4 excepted_endpoints=0
+
+    SIGNOFF PASS riverbed_cpc_fix: 31 passed; not applicable: lock, rebuilt, faults
+    figures: bench_symbol_cycles=572 synth_cells=12335 die_area_um2=6.6168e+06
+      core_area_um2=6.5692e+06 cell_area_um2=3.8588e+05 wire_length_um=3.8313e+06
+      power_mw=60.686 period_ns=8.47 setup_slack_ns=0.10443 hold_slack_ns=0.13911
+      timed_endpoints=16756 exceptions=26 excepted_endpoints=1206 max_delays_ns=38
+
+    frozen: cells_added=682 cells_removed=263 cells_resized=0 cells_moved=0
+      nets_rerouted=17545; ports, pins, pin_order, outline, placement,
+      clock_tree: 0 changes beyond frozen.except (263 removed cells, 15 added
+      clock sinks)
+
+    bench reset_window (release 1.2's sources):
+      rst_n alone: 768 cases, 0 failed, 467 accesses refused, 69 table writes held over the reset
+      hresetn alone: 168 cases, 0 failed, writes: 86 carried out, 26 dropped, 0 either
+      both resets: 90 cases, 0 failed, writes: 14 not taken or dropped, 73 finished, 3 either
+
+Slack of the fixed top per corner (sign-off ``slack``, ``func``; ``shift``
+equal within 0.0001 ns): setup +0.104 ns slow, +1.143 ns typical, +1.726 ns
+fast; hold +0.428 ns slow, +0.253 ns typical, +0.139 ns fast. The worst
+setup path is ``hresetn`` to the host-reset synchronizer (a
+``set_max_delay`` bound), the worst hold a scan path in the combiner. In
+``drc`` (1070 s, with the kit's extra rules) and ``lvs`` the partition is
+a black box that its own passing run covers. ``mutants`` caught 30 of 30
+mutants and 20 of 20 of the control logic. ``rtl`` rests 20 of 11,188
+compare points on random cycles. The other notes are those of C3.
+
+Own checks of C4
+~~~~~~~~~~~~~~~~
+
+::
+
+    own-checks: PASS check-scan          4 partition chains, 3763 flops; 20 top chains, 3232 flops
+    own-checks: PASS check-reset-state   400 clk and 400 hclk cycles, every control output known
+    own-checks: PASS check-flat-timing   func and shift: setup +0.249 ns slow, hold +0.049 ns fast
+    own-checks: PASS check-clock-tree    clk insertion 4.328 / 1.781 ns, skew 0.342 / 0.107 ns
+    own-checks: PASS check-utilization   partition 52.7 %, channels 19.68 to 20.16 um
+    own-checks: PASS check-hold-cells    1.27 % partition, 3.73 % top
+    own-checks: PASS check-ir-drop       VDD 0.220 % + 0.680 % = 0.899 %, VSS 0.106 % + 0.223 % = 0.329 %
+
+The lines are shortened here. C4's ``make handoff-tables`` rewrote
+``doc/latency.rst``, ``doc/port_budgets.rst``, ``doc/metal_density.rst``
+and the pictures, and wrote the worst paths and exception reach copied
+into ``runs/paths_release_1_2.rst``.
+
+The IR-drop check took 2669 s of C4's 6719 s, most of it building the
+activity run of the two netlists.
+
+CI (``.ci/run`` with an empty HOME and ``CI=true``) on a fresh clone of
+``fca9ff6`` passed all 7 steps in 560 s; its ``signoff-ci`` step ran the
+design, bench, mutant, coverage and lock checks of both levels and of both
+ECO tops, release 1.2's among them.
+
 
 Release 1.1
 -----------
