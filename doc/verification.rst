@@ -232,11 +232,11 @@ netlists and mutants of the fixed top. C4 then ran every own check on the
 partition and the fixed top, the IR-drop check on the activity of release
 1.2's testbench, and the generated tables. The ten runs of release 1.2's
 testbench and the nine of the partition's in the four-state simulator
-(run P1, ``make bench-four-state``) and ``make own-checks-bad`` (every own
-check refused its bad input) were run on commit ``02503ef``, whose
-``rtl/``, ``model/``, ``tb/``, ``constraints/``, ``eco/``, ``scripts/``
-and ``tools/`` equal those of the release commit; they are not part of
-C4. The run ``reset_window`` on release 1.1's sources (run B1, ``make
+(run P1, ``make bench-four-state``) ran on the release commit in C4's
+clone after C4, and passed; they are not part of ``make signoff``. ``make
+own-checks-bad`` (every own check refused its bad input) ran on commit
+``02503ef``, whose ``rtl/``, ``model/``, ``tb/``, ``constraints/``,
+``eco/``, ``scripts/`` and ``tools/`` equal those of the release commit. The run ``reset_window`` on release 1.1's sources (run B1, ``make
 bench-window-1.1``) ran on commit ``8ace000``, whose sources of release
 1.1 and whose bench run equal the release commit's.
 

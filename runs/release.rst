@@ -66,12 +66,12 @@ check; its build served run S5 (``runs/eco.rst``), which wrote them.
        69 failed``, ``hresetn alone: 168 cases, 3 failed``, ``both
        resets: 90 cases, 0 failed``; 117 errors
    * - P1
-     - ``02503ef``
-     - ``make bench-four-state`` of release 1.2's testbench
-       (``BENCH_DESIGN=designs/riverbed_cpc_fix.json
+     - ``fca9ff6``
+     - ``make bench-four-state`` in C4's clone after C4, of release 1.2's
+       testbench (``BENCH_DESIGN=designs/riverbed_cpc_fix.json
        BENCH_INC=build/eco/fix_src/tb``) and of the partition's
        (``BENCH_DESIGN=designs/antenna_quad.json``)
-     - 6.6 s and 4.8 s
+     - 4.1 s and 2.9 s of simulation (8 s with compilation)
      - every run passed: the ten of release 1.2, ``reset_window`` among
        them (768, 168 and 90 cases, none failed; 68 table writes held
        over the reset, against 69 in Verilator; the cause of the difference
@@ -85,8 +85,9 @@ check; its build served run S5 (``runs/eco.rst``), which wrote them.
 The commits after ``8ace000`` and ``02503ef`` up to ``fca9ff6`` change only
 ``tools/layout_change.mk`` and ``tools/layout_fix.mk`` (the patched copies'
 constraints are no longer intermediate files that make deletes) and
-``runs/signoff.csv``; neither changes what the bench runs of B1 and P1
-read.
+``runs/signoff.csv``; neither changes what run B1 and the own checks on
+bad inputs read. The same four-state runs on ``02503ef``, before C4, gave
+the same verdicts and ``reset_window`` figures.
 
 C4 rebuilt the chain 1.0, 1.1, 1.2 from committed files. SHA-256 of its
 layouts:
