@@ -533,3 +533,100 @@ after round E.
      - The table names the window: the engine finishing the write in the
        last three cycles before the reset nets assert.
      - reset table; no bench case of its own
+
+Release 1.3 change
+------------------
+
+The fill plan (specification, Release 1.3 change) went, with the
+requirements and nothing else, to a fresh reviewer, who worked through it a
+density window across a partition edge and its channel, the corner of an
+SRAM, the densest and emptiest windows and layers of the layer density
+table, the top's worst setup path and the flat worst hold path. The plan
+reviewed drew every metal as 4 um squares cut to the free area, TopMetal
+as 9 um columns, and bounded fill's timing by grounded plates. Each
+finding changed the plan as below, and the table names the run of release
+1.3 that shows it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - TopMetal fill columns cut only by straps run the whole height of a
+       channel, past the kit's 10 um maximum filler width, which the deck
+       takes on each shape's extent (TM1Fil.a1, TM2Fil.a1).
+     - serious
+     - Tiles of 9 by 9 um, and 9 by 8.8 um in the lanes.
+     - sign-off ``drc`` with the extra rules at both levels
+   * - F2
+     - Metal pieces of 0.6 to 1.0 um and the narrow arms of cut squares
+       break the kit's 1.0 um minimum filler width (M1Fil.a1 to
+       M5Fil.a1); the first run showed 75,000 such shapes and notches under
+       0.42 um (MnFil.b).
+     - serious
+     - Every fill shape is the largest rectangle of its piece, at least
+       1.0 um wide (5 um on TopMetal).
+     - sign-off ``drc`` with the extra rules at both levels
+   * - F3
+     - With 0.5 um margins, TopMetal fill of the two levels stands 1.0 um
+       apart at a partition edge, under the kit's 3.0 um (TM1Fil.b,
+       TM2Fil.b).
+     - serious
+     - TopMetal fill keeps 3.1 um inside every outline at both levels.
+     - sign-off ``drc`` of the assembled block
+   * - F4
+     - The SRAM keep-out read as a 6 um band only, which would fill the
+       macro's inside on Metal1 to Metal4.
+     - serious
+     - The plan says that the SRAM outline grown by 6 um is kept clear,
+       inside included, as the script already did.
+     - sign-off ``drc`` and ``lvs`` at both levels
+   * - F5
+     - A bound that raises every net moves launch and capture clocks
+       together and hides skew; the top's hold to ``scan_out[17]``
+       (+0.023 ns) was left out.
+     - serious
+     - The bound was replaced by extraction of the filled database, which
+       gives each branch its own fill. Sign-off's timing and clock checks
+       and flat timing run on it.
+     - sign-off ``slack`` and ``clocks`` at both levels;
+       ``make check-fill-timing``
+   * - F6
+     - Densities after fill were not computed, so the 60% maximum and the
+       35% minimum were unproven.
+     - medium
+     - Densities of each level and the assembled block are generated from
+       the filled GDS.
+     - sign-off ``drc`` with density; the layer density tables
+   * - F7
+     - The TopMetal2 lanes of the partition rest on a typed offset, and a
+       fill shape over a strap is reported by no spacing rule and merges
+       into the strap's net in LVS.
+     - medium
+     - The top's fill stage fails on any fill shape that touches a drawn
+       shape of its layer in the assembled GDS.
+     - the top's fill stage; the check refused a shifted lane
+   * - F8
+     - Long strip and snapshot wires gain the most fill, and the hand-off
+       parasitics left fill out.
+     - minor
+     - Extraction of the filled database covers every net, and the filled
+       SPEF is handed off.
+     - ``make check-fill-timing``; hand-off views
+   * - F9
+     - The plan's reason for not using the kit's generator was wrong (it
+       places 3.5 um squares first, not only 1 um ones).
+     - minor
+     - Reason corrected: it fills only inside a seal ring and knows none of
+       the keep-outs.
+     - specification text
+   * - F10
+     - An ECO's own sign-off would not repeat fill or its timing.
+     - minor
+     - The fill stage runs on an ECO's routed result, and the release's
+       sign-off configuration with density and frozen judges it.
+     - the chain of ``make signoff``

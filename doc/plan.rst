@@ -1196,6 +1196,124 @@ registers have no reset and matter only once a request is raised.
 Like release 1.1, the change is made as an ECO on the previous release's
 routed top, release 1.1's, with the same stages (``tools/layout_fix.mk``).
 
+Release 1.3 change
+~~~~~~~~~~~~~~~~~~
+
+Release 1.3 adds metal and Activ fill to both levels, so that the block
+meets the kit's density rules as a hard block. Without fill the assembled
+block is below the kit's global minimum on Activ and on every metal
+(Metal2 11.3% against 35%), and a chip cannot fill inside a block whose
+abstract obstructs every layer. No RTL changes, and no cell, wire or net
+of the database changes either.
+
+Fill is the last stage of each level (``scripts/fill.py`` and
+``flow/fill/fill.tcl``, settings in ``flow/fill/fill.json``). It reads the
+routed GDS and DEF, draws the fill into a copy of the GDS on the kit's
+filler datatype (22) in the level's own top cell, and adds the same metal
+shapes as fill to a copy of the routed database, from which it extracts
+each corner. The routed database that an ECO starts from holds no fill, so
+an ECO routes on release 1.2's tracks and the fill stage then runs again
+on its result. The kit's own generator is not used. It fills only inside a
+seal ring, which a block has not, and it knows nothing of the clock nets,
+the SRAM bands or the other level's straps. The project's script finds
+every object by query: the shapes of each layer and the cell instances
+from the GDS, and the clock nets, their routing and the named regions
+from the DEF.
+
+.. list-table:: What each level fills
+   :header-rows: 1
+
+   * - Level
+     - Layers
+     - Where
+   * - ``antenna_quad``
+     - Activ, Metal1 to TopMetal1
+     - its own outline
+   * - ``antenna_quad``
+     - TopMetal2
+     - the lanes between the top's TopMetal2 straps
+   * - ``riverbed_cpc``
+     - Activ, Metal1 to TopMetal2
+     - the strip, the channels and the margins, never over a partition
+
+The partition's filled GDS stands for each of its four copies, so the
+assembled block holds both levels' fill. The top's density is judged on
+that assembled GDS, in 800 um windows that span the partition edges and
+the channels. The top's TopMetal2 straps (5 um every 20 um, lower edges at
+y = 11.28 + 20k um) cross the partitions, and the partition's own sign-off
+judges TopMetal2 density too, so the partition fills the 15 um lanes
+between the straps, 3.1 um clear of them. Its settings hold the lanes in
+the partition's frame, for the partitions at y = 301.3 um. The top's fill
+stage refuses any fill shape that touches a drawn shape of its layer in
+the assembled GDS, which no spacing rule reports, and the top's drc checks
+the spacing.
+
+Each fill shape is a rectangle. A grid of tiles cuts the free area, and
+each piece gives the largest rectangle of its decomposition, kept if it is
+at least the minimum width and area. Shapes therefore keep the grid's gap
+between them and have no notch.
+
+.. list-table:: Fill shapes and spacings (um)
+   :header-rows: 1
+
+   * - Layers
+     - Tile (x by y), gap
+     - Minimum width, area
+     - Spacing to drawn shapes
+   * - Metal1, Metal3
+     - 2.0 by 4.0, 0.5
+     - 1.0, 1.5 um2
+     - 0.5 (kit 0.42)
+   * - Metal2, Metal4
+     - 4.0 by 2.0, 0.5
+     - 1.0, 1.5 um2
+     - 0.5
+   * - Metal5
+     - 2.0 by 4.0, 1.0
+     - 1.0, 1.5 um2
+     - 0.5
+   * - TopMetal1, TopMetal2
+     - 9.0 by 9.0 (9.0 by 8.8 in the lanes), 3.1
+     - 5.0, 25 um2
+     - 3.1 (kit 3.0)
+   * - Activ
+     - 4.0 by 4.0, 0.6
+     - 1.0, 1.5 um2
+     - 0.3 from every cell outline, Activ 0.42, GatPoly and Cont 1.1,
+       NWell and nBuLay edges 1.0, PWell block edge 1.5
+
+The tiles are long across each layer's preferred direction, so that most
+pieces between parallel wires are whole rectangles. The Metal5 gap keeps
+the partition's Metal5, which carries only straps and a few nets, under
+the 60% maximum. Metal fill stays 0.5 um inside its level's outline and
+TopMetal fill 3.1 um, so fill of two levels is at least 1 um apart at a
+partition edge, and 6.2 um on the top metals.
+
+Activ can only be filled where no cell stands. The rows are filled with
+filler cells to the core edge, so Activ fill lies in the SRAM halos, the
+core margins, the channels and the snapshot corridor outside its columns.
+
+Keep-outs:
+
+* Clock nets (every net that the DEF marks ``USE CLOCK``) keep 1.5 um on
+  their own layer, and no fill lies over or under them on the layers next
+  to theirs within 0.5 um of the wire.
+* The three snapshot register columns get no fill on Metal1 to Metal5.
+* No fill lies on Metal1 to Metal4, which the SRAM's own layout uses, over
+  an SRAM or within 6 um of its outline. The band keeps the pins and their
+  access clear.
+* Nets of the worst paths get a keep-out only where the extracted timing
+  below calls for one.
+
+The fill stage's database holds the fill, so the extraction that follows
+it, sign-off's and the layout flow's, reads the fill as conductors on its
+layers. Flat timing of both levels runs on the filled parasitics at the
+slow and fast corners in both modes, against the same sessions without
+fill (``make check-fill-timing``). The hand-off SPEF of each level is the
+filled one. The thinnest margins before fill are the top's ``hresetn``
+bound (+0.104 ns), flat hold (+0.049 ns) and the configuration broadcast
+into the partitions.
+
 Outline
 ~~~~~~~
 

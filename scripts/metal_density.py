@@ -154,19 +154,18 @@ def percent(value):
 
 
 def verdict(row):
-    # fill can only add metal, so a minimum is met by fill and a maximum must already hold
     over = (row["high"] is not None and row["die"] > row["high"]) or (
         row["window_high"] is not None and row["window_max"] > row["window_high"])
     under = (row["low"] is not None and row["die"] < row["low"]) or (
         row["window_low"] is not None and row["window_min"] < row["window_low"])
     if over:
         return "above the maximum"
-    return "needs fill" if under else "met"
+    return "under the minimum" if under else "met"
 
 
 def write_tables(rows, args):
     header = ["layer", "die %", "kit die min %", "kit die max %", "window um", "windows", "window min %", "window max %",
-              "kit window min %", "kit window max %", "without fill"]
+              "kit window min %", "kit window max %", "kit rules"]
     table = []
     for row in rows:
         table.append([row["layer"], percent(row["die"]), percent(row["low"]), percent(row["high"]),
