@@ -23,7 +23,7 @@ TOP_CHECK_DEF = $(CHECK_LAYOUT)/riverbed_cpc/$(TOP_CHECK_STAGE).def
 QUAD_CHECK_NETLIST = $(CHECK_LAYOUT)/antenna_quad/$(QUAD_CHECK_STAGE).v
 TOP_CHECK_NETLIST = $(CHECK_LAYOUT)/riverbed_cpc/$(TOP_CHECK_STAGE).v
 
-OWN_CHECKS := check-scan check-reset-state check-flat-timing check-clock-tree check-utilization check-hold-cells check-ir-drop
+OWN_CHECKS := check-scan check-reset-state check-flat-timing check-fill-timing check-clock-tree check-utilization check-hold-cells check-ir-drop
 
 .PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS)) check-flat-sessions
 
@@ -154,13 +154,16 @@ endef
 # func results keep the bare corner name as their folder, which the clock tree check reads
 flat_run = $(if $(filter func,$1),$2,$1_$2)
 
+# the session's script; a target that reports more from the same session names its own
+FLAT_SCRIPT ?= scripts/flat_timing.tcl
+
 # one mode at one corner: mode, corner, extra SDC, folder, variables that replace the usual ones
 define flat-corner
 	CHECK_MODE=$1 CHECK_CORNER=$2 CHECK_QUAD_NETLIST=$(call level_netlist,antenna_quad) CHECK_QUAD_SPEF=$(call level_spef,antenna_quad,$2) \
 		CHECK_TOP_NETLIST=$(call level_netlist,riverbed_cpc) CHECK_TOP_SPEF=$(call level_spef,riverbed_cpc,$2) \
 		CHECK_PARASITICS="partition $(call level_label,antenna_quad), top $(call level_label,riverbed_cpc)" \
 		CHECK_EXTRA_SDC=$3 CHECK_SDC=$(CHECK_CONSTRAINTS)/riverbed_cpc.$1.sdc CHECK_OUT=$4/$(call flat_run,$1,$2) $5 \
-		timeout $(CHECK_TIMEOUT) $(CHECK_SESSION) -log $4/$(call flat_run,$1,$2).log scripts/flat_timing.tcl > /dev/null 2>&1 || true
+		timeout $(CHECK_TIMEOUT) $(CHECK_SESSION) -log $4/$(call flat_run,$1,$2).log $(FLAT_SCRIPT) > /dev/null 2>&1 || true
 	grep -h "^flat_timing:" $4/$(call flat_run,$1,$2).log \
 		|| { echo "flat_timing: FAIL $1 $2: the session ended early"; tail -3 $4/$(call flat_run,$1,$2).log; }
 endef

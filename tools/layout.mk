@@ -153,7 +153,7 @@ TOP_ABSTRACT_LAYERS := Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2
 TOP_HANDOFF := $(addprefix $(HANDOFF_TOP)/,gds_readback.rpt lef_check.rpt riverbed_cpc.func.sdc riverbed_cpc.shift.sdc sdc_readback.rpt)
 QUAD_HANDOFF := $(QUAD)/gds_readback.rpt
 
-.PHONY: handoff-checks handoff-checks-bad handoff-sdc metal-density
+.PHONY: handoff-checks handoff-checks-bad handoff-sdc
 
 views: $(QUAD_HANDOFF) $(TOP_HANDOFF)
 
@@ -210,17 +210,6 @@ handoff-checks-bad: $(HANDOFF_TOP)/final.gds $(HANDOFF_TOP)/final.def $(HANDOFF_
 	@$(call expect-failure,$(HANDOFF_BAD)/lef_check.log,^lef_check: FAIL)
 	$(call sdc-readback,tests/cases/sdc_unresolved.sdc,$(HANDOFF_BAD)/sdc_readback.log)
 	@$(call expect-failure,$(HANDOFF_BAD)/sdc_readback.log,^sdc_readback: FAIL)
-
-# density of each layer of the assembled GDS against the kit's density rules; neither GDS has fill
-DENSITY_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
-
-metal-density: $(HANDOFF_TOP)/metal_density.rst
-	cp $< doc/metal_density.rst
-
-$(HANDOFF_TOP)/metal_density.rst: $(HANDOFF_TOP)/final.gds $(HANDOFF_TOP)/final.def scripts/metal_density.py
-	$(HANDOFF_PYTHON) scripts/metal_density.py $< --top riverbed_cpc --def $(HANDOFF_TOP)/final.def --deck $(DENSITY_DECK) \
-		--csv $(HANDOFF_TOP)/metal_density.csv --rst $@.new --threads 4
-	mv $@.new $@
 
 # clock arrival and timing of both levels read flat, from the routed netlists and their parasitics
 flat-timing: $(TOP)/final.odb $(QUAD)/final.odb
