@@ -12,6 +12,19 @@ antenna_quad,setup_slack_ns,0.937186
 antenna_quad,synth_cells,18352
 antenna_quad,timed_endpoints,15706
 antenna_quad,wire_length_um,886012
+antenna_quad_fill,bench_symbol_cycles,572
+antenna_quad_fill,cell_area_um2,410426
+antenna_quad_fill,core_area_um2,1.25842e+06
+antenna_quad_fill,die_area_um2,1.27789e+06
+antenna_quad_fill,excepted_endpoints,0
+antenna_quad_fill,exceptions,4
+antenna_quad_fill,hold_slack_ns,0.110501
+antenna_quad_fill,period_ns,8.47
+antenna_quad_fill,power_mw,9.18818
+antenna_quad_fill,setup_slack_ns,0.937186
+antenna_quad_fill,synth_cells,18352
+antenna_quad_fill,timed_endpoints,15706
+antenna_quad_fill,wire_length_um,886012
 riverbed_cpc,bench_symbol_cycles,572
 riverbed_cpc,cell_area_um2,375287
 riverbed_cpc,core_area_um2,6.56923e+06
@@ -40,6 +53,20 @@ riverbed_cpc_eco,setup_slack_ns,0.038918
 riverbed_cpc_eco,synth_cells,12333
 riverbed_cpc_eco,timed_endpoints,16686
 riverbed_cpc_eco,wire_length_um,3.83922e+06
+riverbed_cpc_fill,bench_symbol_cycles,572
+riverbed_cpc_fill,cell_area_um2,385885
+riverbed_cpc_fill,core_area_um2,6.56923e+06
+riverbed_cpc_fill,die_area_um2,6.61675e+06
+riverbed_cpc_fill,excepted_endpoints,1206
+riverbed_cpc_fill,exceptions,26
+riverbed_cpc_fill,hold_slack_ns,0.139114
+riverbed_cpc_fill,max_delays_ns,38
+riverbed_cpc_fill,period_ns,8.47
+riverbed_cpc_fill,power_mw,60.6857
+riverbed_cpc_fill,setup_slack_ns,0.104432
+riverbed_cpc_fill,synth_cells,12335
+riverbed_cpc_fill,timed_endpoints,16756
+riverbed_cpc_fill,wire_length_um,3.83135e+06
 riverbed_cpc_fix,bench_symbol_cycles,572
 riverbed_cpc_fix,cell_area_um2,385885
 riverbed_cpc_fix,core_area_um2,6.56923e+06
