@@ -12,7 +12,12 @@ Views
 
 ``make views`` writes the hand-off views under ``build/layout/`` from the
 committed sources. They are not kept in the repository. The views of
-release 1.2 are those that ``make views`` wrote in the clean-checkout run
+release 1.3 are the filled GDS, DEF and parasitics under
+``build/layout/riverbed_cpc_fill/``, which the fill stage writes, with the
+abstract, timing views, netlist and constraints of release 1.2, which fill
+does not change. The filled GDS is read back against its DEF
+(``gds_readback.rpt`` in that folder, with the filled partition as its
+reference). The views of release 1.2 are those that ``make views`` wrote in the clean-checkout run
 C4 of commit ``fca9ff6`` (``runs/release.rst``), from the fixed top in
 ``build/layout/riverbed_cpc_fix/``, where every check in the table below
 passed. Release 1.1's views were written in run C3 of commit ``1baf92e``
@@ -254,13 +259,24 @@ handed-over SDC. A core reset clears the three valid stages.
 Metal fill
 ----------
 
-Neither GDS has metal fill, and no decap or fill cell beyond the row
-fillers. Fill is left to the chip. The kit's density rules ask for each
-metal, over the chip, a density of 35% to 60% on Metal1 to Metal5 and 25% to
-70% on TopMetal1 and TopMetal2, and 25% to 75% in every 800 um window on
-Metal1 to Metal5. The block's own density per layer, measured on the
-assembled GDS by ``make metal-density``, is below every minimum but
-GatPoly's and above no maximum, so fill inside the block's outline can
-bring every layer within the rules.
+The block is filled. Both levels carry Activ fill and metal fill on
+Metal1 to TopMetal2, on the kit's filler datatype (22), drawn in the top
+cell of each level: the partition fills its own outline and TopMetal2 in
+the lanes between the top's straps, and the top fills the strip, the
+channels and the margins (specification, Release 1.3 change). Every layer
+of each level and of the assembled block meets the kit's density rules,
+globally and in every 800 um window, and the kit's deck with its extra
+rules finds no fault in the fill (sign-off ``drc`` with density at both
+levels). GatPoly is not filled, since it is above its minimum without
+fill.
+
+Fill keeps 0.5 um inside the outline on Metal1 to Metal5 and Activ and
+3.1 um on TopMetal1 and TopMetal2. The chip's own fill may therefore come
+up to the block's edge at the kit's fill spacing, and must not enter the
+outline, which the abstract obstructs on every layer. The abstract
+``riverbed_cpc.lef`` is release 1.2's, unchanged by fill. The hand-off
+SPEF is extracted with the fill, and the timing views are release 1.2's,
+written without it; flat timing on the filled parasitics loses at most
+0.007 ns of setup slack (``runs/fill.rst``).
 
 .. include:: metal_density.rst
