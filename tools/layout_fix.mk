@@ -97,3 +97,23 @@ $(FIX_VIEWS) &: $(FIX)/views.sha
 		$(FIX_ENV) LAYOUT_CORNER=$$corner $(LAYPNR) -log $(FIX)/views_$$corner.log \
 			flow/riverbed_cpc/views.tcl > /dev/null || { tail -20 $(FIX)/views_$$corner.log; exit 1; }; \
 	done
+
+# release 1.3's bench cases of the reset table, a third patch applied to a copy of the fixed sources; the RTL is
+# release 1.2's
+CASES_PATCH := eco/reset_cases.patch
+CASES_SOURCE := $(BUILD)/eco/cases_src
+
+.PHONY: cases-source
+
+cases-source: $(CASES_SOURCE)/applied
+
+# the bench's design file that a bench run writes into the copy is not one of its sources
+$(BUILD)/eco/cases_inputs.sha: $(FIX_SOURCE)/applied FORCE
+	$(call refresh-stamp,$$(find $(FIX_SOURCE) -type f -not -name applied -not -name bench.json | LC_ALL=C sort) $(CASES_PATCH),)
+
+$(CASES_SOURCE)/applied: $(BUILD)/eco/cases_inputs.sha
+	rm -rf $(CASES_SOURCE)
+	mkdir -p $(CASES_SOURCE)
+	cp -r $(addprefix $(FIX_SOURCE)/,$(CHANGE_FOLDERS)) $(CASES_SOURCE)/
+	patch -p1 -s -d $(CASES_SOURCE) < $(CASES_PATCH)
+	touch $@

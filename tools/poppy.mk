@@ -29,3 +29,10 @@ bench-four-state: $(POPPY_DIR)/files.f
 	done < <($(BENCH_LIST)); \
 	echo "four-state: all runs in $$(python3 -c "print(round($$(date +%s.%N) - $$begin, 1))") s"; \
 	test $$failed -eq 0
+
+# release 1.3's runs in the patched copy of the sources, with the copy's testbench folder
+.PHONY: bench-four-state-1.3
+
+bench-four-state-1.3: cases-source
+	$(MAKE) --no-print-directory bench-four-state BENCH_DESIGN=designs/riverbed_cpc_cases.json \
+		BENCH_INC=$(CASES_SOURCE)/tb POPPY_DIR=$(BUILD)/bench_1_3/poppy
