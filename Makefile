@@ -124,15 +124,25 @@ patched_bench = $(patched_design) $1 $2 $2/bench.json && \
 	$(MAKE) --no-print-directory -C $2 -f tb/bench.mk bench SHELL=bash BENCH_DESIGN=bench.json \
 		BUILD=$(abspath $(BUILD)) BENCH_DIR=$(abspath $(BUILD))/$3
 
-# the reset_window run on release 1.1's sources, which it was written to show failing, and every run
-# on release 1.2's
-.PHONY: bench-window-1.1 bench-1.2
+# the reset_window run on release 1.1's sources, which it was written to show failing, every run
+# on release 1.2's, and on release 1.3's bench cases of the reset table
+.PHONY: bench-window-1.1 bench-1.2 bench-1.3 bench-all-1.3
 
 bench-window-1.1: window-source
 	$(call patched_bench,designs/riverbed_cpc_window.json,$(WINDOW_SOURCE),bench_window_1_1)
 
 bench-1.2: fix-source
 	$(call patched_bench,designs/riverbed_cpc_fix.json,$(FIX_SOURCE),bench_1_2)
+
+bench-1.3: cases-source
+	$(call patched_bench,designs/riverbed_cpc_cases.json,$(CASES_SOURCE),bench_1_3)
+
+# both simulators; the second runs even when the first fails
+bench-all-1.3:
+	status=0; \
+	$(MAKE) --no-print-directory bench-1.3 || status=1; \
+	$(MAKE) --no-print-directory bench-four-state-1.3 || status=1; \
+	exit $$status
 
 # the partition first, since the top's check of levels reads its report
 signoff: release-layout views
