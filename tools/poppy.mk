@@ -36,3 +36,57 @@ bench-four-state: $(POPPY_DIR)/files.f
 bench-four-state-1.3: cases-source
 	$(MAKE) --no-print-directory bench-four-state BENCH_DESIGN=designs/riverbed_cpc_cases.json \
 		BENCH_INC=$(CASES_SOURCE)/tb POPPY_DIR=$(BUILD)/bench_1_3/poppy
+
+# release 1.3's cases against broken copies of the RTL in tests/cases/reset_cases_faults: each copy must fail
+# every run or finding that its patch lists after "expect:", with the plusargs it lists after "plusargs:".
+# The unbroken copy must pass both runs with the pickup one cycle earlier than the interface reference gives,
+# which is where the ports put it, so that a fault judged with that figure is refused for its own sake
+CASES_FAULTS := $(sort $(wildcard tests/cases/reset_cases_faults/*.patch))
+FAULTS_DIR := $(BUILD)/bench_1_3/faults
+PORT_PICKUP := +pickup_early=29 +pickup_late=31
+
+.PHONY: bench-faults-1.3 cases-faults
+
+bench-faults-1.3: cases-source
+	$(MAKE) --no-print-directory cases-faults BENCH_DESIGN=designs/riverbed_cpc_cases.json \
+		POPPY_DIR=$(BUILD)/bench_1_3/poppy
+
+cases-faults: $(POPPY_DIR)/files.f
+	@status=0; \
+	mkdir -p $(FAULTS_DIR); \
+	for run in pickup reset_cases; do \
+		log=$(FAULTS_DIR)/unbroken_$$run.log; \
+		poppy sim -f $(POPPY_DIR)/files.f -DFUNCTIONAL -I $(CASES_SOURCE)/tb --timescale 1ns/1ps \
+			--cache $(FAULTS_DIR)/cache --top riverbed_tb --seed 12 +test=$$run +seed=12 $(PORT_PICKUP) \
+			+period_ns=$(BENCH_PERIOD) > $$log 2>&1 || true; \
+		if [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then echo "faults: unbroken copy passes $$run with $(PORT_PICKUP)"; \
+		else echo "faults: unbroken copy FAILS $$run with $(PORT_PICKUP) ($$log)"; status=1; fi; \
+	done; \
+	for fault in $(CASES_FAULTS); do \
+		name=$$(basename $$fault .patch); copy=$(FAULTS_DIR)/$$name; \
+		rm -rf $$copy; mkdir -p $$copy; \
+		cp -r $(addprefix $(CASES_SOURCE)/,$(CHANGE_FOLDERS)) $$copy/; \
+		patch -p1 -s -d $$copy < $$fault || { echo "faults: $$name does not apply"; status=1; continue; }; \
+		sed 's#^build/eco/cases_src/#$(abspath $(FAULTS_DIR))/'$$name'/#' $(POPPY_DIR)/files.f > $$copy/files.f; \
+		expected=$$(sed -n 's/^expect: //p' $$fault); extra=$$(sed -n 's/^plusargs: //p' $$fault); \
+		findings=$$(tr ' ' '\n' <<< "$$expected" | grep -v '^pickup$$' | paste -sd, -); \
+		missed=""; \
+		for run in pickup reset_cases; do \
+			if [ $$run = pickup ] && ! grep -qw pickup <<< "$$expected"; then continue; fi; \
+			if [ $$run = reset_cases ] && [ -z "$$findings" ]; then continue; fi; \
+			log=$$copy/$$run.log; \
+			poppy sim -f $$copy/files.f -DFUNCTIONAL -I $$copy/tb --timescale 1ns/1ps --cache $$copy/cache \
+				--top riverbed_tb --seed 12 +test=$$run +seed=12 +cases=$$findings $$extra \
+				+period_ns=$(BENCH_PERIOD) > $$log 2>&1 || true; \
+			if [ $$run = pickup ]; then \
+				grep -q '^BENCH FAIL' $$log || missed="$$missed pickup"; \
+			else \
+				for finding in $$(tr ',' ' ' <<< "$$findings"); do \
+					grep -q "finding $$finding: .* FAILED" $$log || missed="$$missed $$finding"; \
+				done; \
+			fi; \
+		done; \
+		if [ -z "$$missed" ]; then echo "faults: $$name refused by $$expected"; \
+		else echo "faults: $$name NOT refused by$$missed"; status=1; fi; \
+	done; \
+	test $$status -eq 0
