@@ -137,11 +137,12 @@ bench-1.2: fix-source
 bench-1.3: cases-source
 	$(call patched_bench,designs/riverbed_cpc_cases.json,$(CASES_SOURCE),bench_1_3)
 
-# both simulators; the second runs even when the first fails
+# both simulators and the broken copies; each step runs even when an earlier one fails
 bench-all-1.3:
 	status=0; \
-	$(MAKE) --no-print-directory bench-1.3 || status=1; \
-	$(MAKE) --no-print-directory bench-four-state-1.3 || status=1; \
+	for target in bench-1.3 bench-four-state-1.3 bench-faults-1.3; do \
+		$(MAKE) --no-print-directory $$target || { echo "bench-all-1.3: $$target FAILED"; status=1; }; \
+	done; \
 	exit $$status
 
 # the partition first, since the top's check of levels reads its report
