@@ -130,15 +130,15 @@ frozen-table-check: $(CHANGE)/final.odb $(FIX)/final.odb
 
 # the sources of a named release for a reader: rtl/, constraints/, model/ and tb/ of release 1.0 as
 # they stand, of release 1.1 with its patch in eco/ applied, and of release 1.2 with the reset_window
-# run and the fix applied on top of release 1.1's
-RELEASE ?= 1.2
+# run and the fix applied on top of release 1.1's, and of release 1.3 with its bench cases on top of those
+RELEASE ?= 1.3
 RELEASE_SOURCES := $(BUILD)/release_sources/$(RELEASE)
-release_source_folder = $(if $(filter 1.0,$1),.,$(if $(filter 1.1,$1),$(CHANGE_SOURCE),$(if $(filter 1.2,$1),$(FIX_SOURCE))))
+release_source_folder = $(if $(filter 1.0,$1),.,$(if $(filter 1.1,$1),$(CHANGE_SOURCE),$(if $(filter 1.2,$1),$(FIX_SOURCE),$(if $(filter 1.3,$1),$(CASES_SOURCE)))))
 
 .PHONY: release-sources
 
-release-sources: $(if $(filter 1.1,$(RELEASE)),change-source,$(if $(filter 1.2,$(RELEASE)),fix-source))
-	@test -n "$(call release_source_folder,$(RELEASE))" || { echo "release-sources: no release $(RELEASE); releases are 1.0, 1.1 and 1.2"; exit 1; }
+release-sources: $(if $(filter 1.1,$(RELEASE)),change-source,$(if $(filter 1.2,$(RELEASE)),fix-source,$(if $(filter 1.3,$(RELEASE)),cases-source)))
+	@test -n "$(call release_source_folder,$(RELEASE))" || { echo "release-sources: no release $(RELEASE); releases are 1.0, 1.1, 1.2 and 1.3"; exit 1; }
 	rm -rf $(RELEASE_SOURCES)
 	mkdir -p $(RELEASE_SOURCES)
 	cp -r $(addprefix $(call release_source_folder,$(RELEASE))/,$(CHANGE_FOLDERS)) $(RELEASE_SOURCES)/
