@@ -364,7 +364,7 @@ after round E.
        reset table: each reset acts by its own row, and the core reset
        drops a write that the ``clk`` side took but the core had not
        finished.
-     - reset table (``both`` row); no bench case of its own
+     - reset table (``both`` row); ``reset_cases`` section A1 (release 1.3), passing
    * - A2
      - After a host reset the next write is posted while the ``clk`` side
        still holds the abandoned one, and is lost on a second host reset.
@@ -400,7 +400,7 @@ after round E.
      - Not changed. The interface reference, Resets, states that the
        holding register keeps the last low half answered OKAY and that
        software which sees an ERROR writes both halves again.
-     - reasoning only; no bench case of its own
+     - reasoning only; ``reset_cases`` section A6 (release 1.3), passing
    * - A7, B7, C6
      - The reset table's read row, ``STATUS`` timing (up to 94 ns to read
        1) and the ``STATUS`` bit 0 wording did not match the design.
@@ -444,7 +444,7 @@ after round E.
      - minor
      - Across a core reset, stated in the release 1.2 reset table. A host
        reset no longer restarts a request, so it applies no write twice.
-     - reset table; no bench case of its own
+     - reset table; ``reset_cases`` section B5 (release 1.3), passing but for the loop-state update between the two applications, which the ports cannot reach
    * - B6, C5
      - ``hresetn`` was data at the request; its assertion is asynchronous
        there too, and a metastable request could meet a read on the bus.
@@ -502,7 +502,7 @@ after round E.
      - The row now turns on the ``clk`` side taking the request, and says
        when it is not idle (16 cycles after a core reset, or while it
        finishes an abandoned access).
-     - reset table; ``reset_window`` part 2 covers an idle ``clk`` side only
+     - reset table; ``reset_window`` part 2 covers an idle ``clk`` side; ``reset_cases`` section E1 (release 1.3), failing on a few cases, finding P1 below
    * - E2
      - A table write held through a core reset, then a host reset 1 to 27
        cycles after ``rst_n`` rose, with no overlap: dropped, where the
@@ -510,7 +510,7 @@ after round E.
      - medium
      - The table-write row gives the pickup time (30 to 32 cycles after
        ``rst_n`` rises) and drops the write on a host reset before it.
-     - reset table; no bench case of its own
+     - reset table; ``reset_cases`` section E2 and ``pickup`` (release 1.3), failing on one case each, finding P1 below
    * - E3
      - A table write taken by the ``clk`` side and abandoned by a host reset
        reads ``STATUS`` bit 1 as 0 while it waits in the engine, and a later
@@ -519,7 +519,7 @@ after round E.
      - Not changed in the RTL; the host-reset row states both. A busy bit
        from the ``clk`` side would need a new synchronizer and a further
        change of both domains.
-     - reset table; no bench case of its own
+     - reset table; ``reset_cases`` section E3 (release 1.3), passing
    * - E4
      - The first access after a core reset starts 16 cycles after the core
        leaves reset, not 15.
@@ -532,7 +532,7 @@ after round E.
      - minor
      - The table names the window: the engine finishing the write in the
        last three cycles before the reset nets assert.
-     - reset table; no bench case of its own
+     - reset table; ``reset_cases`` section E5 (release 1.3), passing
 
 Release 1.3 change
 ------------------
@@ -630,3 +630,35 @@ finding changed the plan as below, and the table names the run of release
      - The fill stage runs on an ECO's routed result, and the release's
        sign-off configuration with density and frozen judges it.
      - the chain of ``make signoff``
+
+The bench cases of release 1.3 (``eco/reset_cases.patch``, runs
+``pickup`` and ``reset_cases``, ``runs/bench_1_3.rst``) give every outcome
+of the reset table that had none a case of its own, and measure at the
+ports when a table write held through a core reset is taken. They found
+one miss, which stays in as listed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A host reset falling 29.0 to 30.0 ``clk`` cycles after ``rst_n``
+       rises leaves a held table write, or a write posted as the core leaves
+       reset, carried out, where the reset table says that a host reset
+       before the pickup (30 to 32 cycles) drops it. The ports place the
+       pickup at 29 cycles in both simulators: the ``clk`` side starts the
+       write at the 31st edge, but sees ``hresetn`` through a two-stage
+       synchronizer, so a fall in the two cycles before no longer withdraws
+       it.
+     - minor: it spans one cycle, errs towards a write carried out, and
+       no write that the table calls carried out is lost
+     - Not fixed in this release. The RTL is right; the table's figure
+       would read 29 to 31 cycles for a host reset. The runs keep the
+       reference's figure, so ``pickup`` and sections E1 and E2 of
+       ``reset_cases`` fail as listed misses.
+     - ``pickup``, ``reset_cases`` E1 and E2, in Verilator and the
+       four-state simulator

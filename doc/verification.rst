@@ -240,6 +240,41 @@ own-checks-bad`` (every own check refused its bad input) ran on commit
 bench-window-1.1``) ran on commit ``8ace000``, whose sources of release
 1.1 and whose bench run equal the release commit's.
 
+Release 1.3
+-----------
+
+Release 1.3 changes no RTL. Its bench patch ``eco/reset_cases.patch``,
+applied after release 1.2's to a copy in ``build/eco/cases_src``, adds two
+runs written from the interface reference: ``pickup``, which measures at
+the ports when a table write held through a core reset is taken, and
+``reset_cases``, one section for each outcome of the reset table that had
+no case of its own (A1, A6, B5, E1, E2, E3 and E5). Cases, runs and
+results are in ``runs/bench_1_3.rst``. ``make bench-1.3`` runs release
+1.2's ten runs and the two new ones in Verilator and ``make
+bench-four-state-1.3`` in the four-state simulator. Release 1.2's runs and
+sections A1, A6, B5, E3 and E5 pass in both. ``pickup`` and sections E1 and
+E2 fail on listed miss P1. ``make bench-faults-1.3`` applies six broken
+copies of the RTL (``tests/cases/reset_cases_faults``), and each is refused
+by the runs and sections it lists.
+
+The held-write count of ``reset_window`` differs between the simulators
+(69 in Verilator, 68 in the four-state simulator) because each draws its
+own clock phases from the same seed. Given Verilator's phases, the
+four-state run gives the same counts and event times.
+
+What release 1.3 ran
+--------------------
+
+The clean-checkout run C5 (``runs/release.rst``) ran, on the filled
+partition and the filled top, every check of the sign-off command that C4
+ran, with ``[decks] density = true`` and the extra rules at both levels,
+and ``frozen`` comparing each level with its start (release 1.0's
+partition, release 1.2's top). It then ran every own check, the flat
+timing on the filled parasitics among them (``check-fill-timing``), and
+the generated tables. The bench runs of release 1.3's patch ran in the
+working build (``runs/bench_1_3.rst``) and are not part of ``make
+signoff``.
+
 Known weaknesses
 ----------------
 
@@ -276,15 +311,16 @@ Known weaknesses
   checked only where aimed accesses have fixed that cycle.
 * Skew is measured as the spread of late arrivals, without the spread
   between early and late derates.
-* Some outcomes of release 1.2's reset table have no bench case of their
-  own: a host reset meeting a write that the ``clk`` side took and that an
-  earlier host reset abandoned, a write applied twice across a core reset,
-  and a high half answered OKAY after a low half answered ERROR (design
-  review, Release 1.2 change, findings A1, A6, B5, E1 to E3 and E5).
-  ``reset_window`` checks the host-reset row with an idle ``clk`` side
-  only.
-* The pickup time of a held table write (30 to 32 ``clk`` cycles after
-  ``rst_n`` rises) is not checked by any run: the bench does not reach
-  inside the design, and at the ports ``reset_window`` checks only that
-  ``STATUS`` bit 1 stays at 1 until 15 cycles after the core leaves reset
-  and that the write is then in its table.
+* Release 1.3's bench cases (section Release 1.3) give each outcome of
+  the reset table a case of its own but one: a loop-state update made by
+  a window between the two applications of a write (finding B5) cannot be
+  reached from the ports, since no window can start that soon after a
+  core reset.
+* Listed miss P1 (design review, Release 1.3 change): the ports place the
+  pickup of a held table write at 29 ``clk`` cycles after ``rst_n``
+  rises, where the reset table gives 30 to 32, so a host reset in that
+  one cycle leaves the write carried out. ``pickup`` and sections E1 and
+  E2 of ``reset_cases`` fail on it in both simulators and stay in.
+* The bench cases of release 1.3 are not part of the sign-off bench of
+  release 1.3, which runs release 1.2's ten runs; they run in
+  ``make bench-1.3`` and ``make bench-four-state-1.3``.
