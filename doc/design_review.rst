@@ -565,7 +565,7 @@ finding changed the plan as below, and the table names the run of release
    * - F2
      - Metal pieces of 0.6 to 1.0 um and the narrow arms of cut squares
        break the kit's 1.0 um minimum filler width (M1Fil.a1 to
-       M5Fil.a1); the first run showed 75,000 such shapes and notches under
+       M5Fil.a1); the first run showed 74,969 such shapes and 490 notches under
        0.42 um (MnFil.b).
      - serious
      - Every fill shape is the largest rectangle of its piece, at least

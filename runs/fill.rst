@@ -20,19 +20,19 @@ Fill trials
    * - Trial
      - Shapes
      - Result
-   * - T1
+   * - L1
      - 4 um squares cut to the free area, pieces of 0.6 um and more kept,
        TopMetal in 9 um columns
      - density of every layer met at the partition, but the kit's extra
-       rules failed on 75,000 shapes: M1Fil.a1 to M5Fil.a1 (8691, 32354,
+       rules failed with 76,337 markers: M1Fil.a1 to M5Fil.a1 (8691, 32354,
        16106, 10489, 7329 shapes under the 1.0 um minimum width), M2Fil.b
        to M5Fil.b (364, 89, 36, 1 notches under 0.42 um), AFil.a1 (12),
        AFil.b (9) and TM1Fil.a1 (857 columns longer than 10 um)
-   * - T2
+   * - L2
      - whole tiles only, 4, 2 and 1.2 um in turn, each on its own grid
      - clean shapes, but Metal1 and Metal2 of the partition came to about
        33% and 32%, under the 35% minimum
-   * - T3
+   * - L3
      - the largest rectangle of each piece of a tile grid cut to the free
        area, at least 1.0 um wide (5 um on TopMetal), tiles long across
        each layer's direction, TopMetal tiles of 9 by 9 um

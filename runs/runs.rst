@@ -215,6 +215,25 @@ overwritten by the runs after them.
      - 0
      - 0
      - 375,287
+   * - L1, release 1.3 fill of 4 um squares cut to the free area
+     - partition
+     - filled GDS, sign-off ``drc`` with density and the extra rules
+     - +0.937 (sign-off)
+     - 0.000
+     - +0.111
+     - 0
+     - 76,337 fill markers (``runs/fill.rst``)
+     - 410,426
+   * - L3, release 1.3 fill of rectangles from a tile grid (L2, whole
+       tiles only, was short of density and not judged)
+     - both
+     - filled GDS and database, sign-off S6 of both levels
+     - +0.242 (flat, with fill)
+     - 0.000
+     - +0.063 (flat, with fill)
+     - 0
+     - 0
+     - 410,426 / 385,885
 
 Q4 and T9 are the hand-over layouts at commit ``c8d7163``. Rebuilt from
 a clean checkout, the partition's DEF and GDS are byte-identical to those of
