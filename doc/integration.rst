@@ -66,6 +66,21 @@ with its reason.
 The partition's own views (GDS, LEF, Liberty, netlist, parasitics) lie
 under ``build/layout/antenna_quad/``. The chip does not need them.
 
+Release 1.3 against release 1.2
+-------------------------------
+
+Release 1.3 adds fill to both levels and changes nothing else that the
+chip sees. The GDS of each level carries Activ and metal fill, the DEF of
+each level's fill stage holds the metal fill as fill shapes, and the SPEF
+is extracted with it. Ports, pins, pin order, outline, cells, wires, vias
+and the clock trees are release 1.2's, and the partition's are release
+1.0's (sign-off ``frozen`` at both levels: 0 cells added, removed, resized
+or moved, and no net's wiring changed). The abstract, the timing views,
+the netlist and the handed-over SDC are release 1.2's files, unchanged.
+Flat timing on the filled parasitics loses 0.007 ns of setup slack on the
+``hresetn`` path and keeps hold at +0.063 ns at the fast corner (section
+Metal fill).
+
 Release 1.2 against release 1.1
 -------------------------------
 
