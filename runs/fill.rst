@@ -232,6 +232,27 @@ the wire's own). Setup then failed by up to 8.4 ns at the slow corner,
 with every net's keep-out too, so the bound was dropped for the
 extraction above, which sees the fill where it lies.
 
+The clock trees keep their skew and insertion with fill, since fill keeps
+clear of the clock nets. The own check's script, run by hand on the
+sessions of the check (``python3 scripts/clock_tree.py --flat
+build/checks/fill/filled`` and ``.../none``), gives:
+
+.. list-table:: Flat ``clk`` tree without and with fill, ns
+   :header-rows: 1
+
+   * - Corner
+     - Insertion
+     - Skew
+   * - slow
+     - 4.328 / 4.333
+     - 0.342 / 0.339
+   * - fast
+     - 1.781 / 1.782
+     - 0.107 / 0.106
+
+``hclk`` moves by at most 0.004 ns (insertion 2.045 to 2.049 ns at slow,
+skew 0.038 ns at both).
+
 ``make check-fill-timing-bad`` runs a filled session with the clock
 uncertainty of ``tests/cases/flat_timing_violation.sdc`` and a missing
 session, and the check refuses both.
@@ -241,7 +262,7 @@ Not checked
 
 * Sign-off's own timing, clock and power checks do not see the fill; the
   flat sessions above stand in for setup and hold.
-* The clock skew and insertion of the filled trees were not measured apart
-  from the slack of the flat sessions.
+* The clock tree figures with fill come from a run of the clock tree
+  script by hand, not from an own check.
 * The typical corner was not run with fill.
 * Fill between two copies of the block on a chip is the chip's.
