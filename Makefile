@@ -97,7 +97,8 @@ metal-density: $(DENSITY_TABLES)
 RELEASE_CONFIGS := antenna_quad_fill riverbed_cpc_fill
 RELEASE_LAYOUT := $(BUILD)/release_layout
 RELEASE_CHECKS := CHECK_LAYOUT=$(abspath $(RELEASE_LAYOUT)) CHECK_CONSTRAINTS=$(BUILD)/eco/fix_src/constraints \
-	CHECK_DESIGN_FILE=designs/riverbed_cpc_fix.json PATHS_RECORDED_AS=riverbed_cpc=riverbed_cpc_fix
+	CHECK_DESIGN_FILE=designs/riverbed_cpc_fix.json PATHS_RECORDED_AS=riverbed_cpc=riverbed_cpc_fix \
+	BUDGET_SIGNOFF=$(BUILD)/signoff/antenna_quad_fill
 
 release-layout: layout-final change-layout fix-layout fill-layout
 	mkdir -p $(RELEASE_LAYOUT)
