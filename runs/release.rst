@@ -1,5 +1,5 @@
-Clean-checkout runs, releases 1.0, 1.1 and 1.2
-==============================================
+Clean-checkout runs, releases 1.0 to 1.3
+========================================
 
 .. list-table::
    :header-rows: 1
@@ -7,6 +7,9 @@ Clean-checkout runs, releases 1.0, 1.1 and 1.2
    * - Release
      - Commit
      - Runs
+   * - 1.3
+     - ``3dc2fb4``
+     - C6 (``make signoff``) and R6 (``make release``), below
    * - 1.2
      - ``fca9ff6``
      - C4 (``make signoff``) and R4 (``make release``), below
@@ -18,6 +21,134 @@ Clean-checkout runs, releases 1.0, 1.1 and 1.2
      - C2 and R2, section Release 1.0
 
 A fresh clone lists no tag, so each release is named by its commit.
+
+Release 1.3
+-----------
+
+Release 1.3 is signed off by one ``make signoff`` run from a fresh clone of
+commit ``3dc2fb4`` with an empty build folder and the sign-off lock beside
+it (C6), followed by ``make release`` on the same build (R6). Both ran with
+8 layout threads and ``signoff run -j 8``. The first clean-clone run, C5 on
+commit ``4477f37``, passed every sign-off and own check but ended with exit
+code 2: ``make port-budgets`` looked for the partition's timing tables
+under release 1.0's sign-off folder. Commit ``3dc2fb4`` points it at the
+filled partition's, and changes nothing else.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Command
+     - Wall time
+     - Outcome
+   * - S6
+     - ``4b5738e`` to ``4f395f9``
+     - ``signoff run --record`` of both filled levels in the working build
+       (the top in two parts, the decks, power, IR and levels after the
+       partition's run)
+     - 828 s; 941 s and 1157 s
+     - SIGNOFF PASS ``antenna_quad_fill`` (30 checks); every check of
+       ``riverbed_cpc_fill`` passed; ``runs/signoff.csv`` written
+   * - C5
+     - ``4477f37``
+     - ``make signoff`` in a fresh clone, empty build folder, lock beside it
+     - 7060 s
+     - exit code 2; SIGNOFF PASS ``antenna_quad_fill`` (31 passed) and
+       ``riverbed_cpc_fill`` (32 passed); ``frozen-table-check`` passes for
+       both ECOs; own checks 8 of 8; ``handoff-tables`` failed on
+       ``port-budgets`` alone. On C5's build with the fix of ``3dc2fb4``,
+       ``make handoff-tables`` passed in 44 s
+   * - R5
+     - ``4477f37`` (with ``3dc2fb4``'s Makefile, which ``make release``
+       does not read differently)
+     - ``make release`` on C5's build
+     - 1540 s
+     - exit code 0; SIGNOFF PASS at both levels with the release bars (31
+       and 32 checks passed, ``frozen`` and ``drc`` with density among
+       them); the kit's extra rules were not run, since a release of over
+       10,000 cells leaves them out (C5 ran them at both levels)
+   * - C6
+     - ``3dc2fb4``
+     - ``make signoff`` in a fresh clone, empty build folder, lock beside it
+     - @@C6TIME@@
+     - @@C6OUT@@
+   * - R6
+     - ``3dc2fb4``
+     - ``make release`` on C6's build
+     - @@R6TIME@@
+     - @@R6OUT@@
+   * - P5
+     - ``4477f37``
+     - ``make bench-four-state`` in a clone, of release 1.2's testbench
+       (``BENCH_DESIGN=designs/riverbed_cpc_fix.json
+       BENCH_INC=build/eco/fix_src/tb``), of the partition's
+       (``BENCH_DESIGN=designs/antenna_quad.json``), and ``make
+       bench-four-state-1.3``
+     - 4.3 s, 2.8 s and 4.7 s of simulation (15 s in all)
+     - the ten runs of the top and the eight of the partition passed (the
+       record of P1 said nine, a miscount); of release 1.3's twelve, the
+       ten of release 1.2 passed and ``pickup`` and ``reset_cases`` failed
+       on listed miss H1
+   * - CI
+     - ``4477f37``
+     - ``.ci/run`` in a fresh clone, empty HOME, ``CI=true``
+     - 706 s
+     - 7 of 7 steps passed
+   * - own checks on bad inputs
+     - ``dee33a7``
+     - ``make own-checks-bad`` with the release's check settings
+     - 56 s
+     - every own check refused its bad input (8 of 8, the fill timing
+       among them)
+
+The sources, scripts and tools of ``4477f37`` and ``dee33a7`` equal those
+of ``3dc2fb4`` but for the Makefile's settings of the port-budget table,
+which neither P5, CI nor the own checks on bad inputs read.
+
+C5 rebuilt the chain 1.0, 1.1, 1.2 and the fill from committed files. Its
+routed layouts carry the SHA-256 of C4 (partition ``29edfaf8…`` and
+``e4975d0e…``, release 1.2's top ``9a55f27a…`` and ``6f4dbbf6…``). The fill
+stage's DEF and SPEF are byte-identical to those of the working build
+(partition DEF ``dabe1f84…``, top DEF ``8f5df94f…``, top slow SPEF
+``563995ce…``). The filled GDS differ from the working build's only in the
+date fields that the GDS writer puts in the library and in every cell
+header (2040 bytes of the partition's 50 MB), since the fill script writes
+the time of writing.
+
+Sign-off figures of C5
+~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+    SIGNOFF PASS antenna_quad_fill: 31 passed; not applicable: rebuilt, levels, faults
+    figures: bench_symbol_cycles=572 synth_cells=18352 die_area_um2=1.2779e+06
+      core_area_um2=1.2584e+06 cell_area_um2=4.1043e+05 wire_length_um=8.8601e+05
+      power_mw=9.1882 period_ns=8.47 setup_slack_ns=0.93719 hold_slack_ns=0.1105
+      timed_endpoints=15706 exceptions=4 excepted_endpoints=0
+    PASS  drc          3 of 3 items passed, 783 s
+    PASS  frozen       21 of 21 items passed, 95 s
+      cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=1
+      note: layer/Metal1 to layer/TopMetal2: frozen.except allows 1 changes (fill)
+
+    SIGNOFF PASS riverbed_cpc_fill: 32 passed; not applicable: rebuilt, faults
+    figures: bench_symbol_cycles=572 synth_cells=12335 die_area_um2=6.6168e+06
+      core_area_um2=6.5692e+06 cell_area_um2=3.8588e+05 wire_length_um=3.8313e+06
+      power_mw=60.686 period_ns=8.47 setup_slack_ns=0.10443 hold_slack_ns=0.13911
+      timed_endpoints=16756 exceptions=26 excepted_endpoints=1206 max_delays_ns=38
+    PASS  drc          3 of 3 items passed, 1046 s
+    PASS  frozen       21 of 21 items passed, 145 s
+      cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=1
+
+    own-checks: PASS check-fill-timing in 23 s
+      fill_timing: PASS func slow, filled parasitics: setup +0.242 ns (without +0.249), hold +0.216 ns (without +0.330)
+      fill_timing: PASS shift slow, filled parasitics: setup +0.242 ns (without +0.249), hold +0.216 ns (without +0.330)
+      fill_timing: PASS func fast, filled parasitics: setup +1.844 ns (without +1.847), hold +0.063 ns (without +0.049)
+      fill_timing: PASS shift fast, filled parasitics: setup +1.844 ns (without +1.847), hold +0.063 ns (without +0.049)
+
+``nets_rerouted`` counts the pseudo-net ``fill``, under which the check
+reads the database's fill shapes, and which ``frozen.except`` names with
+its reason; no signal or supply net changed.
 
 Release 1.2
 -----------
