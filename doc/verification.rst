@@ -253,7 +253,7 @@ results are in ``runs/bench_1_3.rst``. ``make bench-1.3`` runs release
 1.2's ten runs and the two new ones in Verilator and ``make
 bench-four-state-1.3`` in the four-state simulator. Release 1.2's runs and
 sections A1, A6, B5, E3 and E5 pass in both. ``pickup`` and sections E1 and
-E2 fail on listed miss P1. ``make bench-faults-1.3`` applies six broken
+E2 fail on listed miss H1. ``make bench-faults-1.3`` applies six broken
 copies of the RTL (``tests/cases/reset_cases_faults``), and each is refused
 by the runs and sections it lists.
 
@@ -265,7 +265,7 @@ four-state run gives the same counts and event times.
 What release 1.3 ran
 --------------------
 
-The clean-checkout run C5 (``runs/release.rst``) ran, on the filled
+The clean-checkout run C5 (``runs/release.rst``, on ``4477f37``) ran, on the filled
 partition and the filled top, every check of the sign-off command that C4
 ran, with ``[decks] density = true`` and the extra rules at both levels,
 and ``frozen`` comparing each level with its start (release 1.0's
@@ -316,7 +316,7 @@ Known weaknesses
   a window between the two applications of a write (finding B5) cannot be
   reached from the ports, since no window can start that soon after a
   core reset.
-* Listed miss P1 (design review, Release 1.3 change): the ports place the
+* Listed miss H1 (design review, Release 1.3 change): the ports place the
   pickup of a held table write at 29 ``clk`` cycles after ``rst_n``
   rises, where the reset table gives 30 to 32, so a host reset in that
   one cycle leaves the write carried out. ``pickup`` and sections E1 and
