@@ -502,7 +502,7 @@ after round E.
      - The row now turns on the ``clk`` side taking the request, and says
        when it is not idle (16 cycles after a core reset, or while it
        finishes an abandoned access).
-     - reset table; ``reset_window`` part 2 covers an idle ``clk`` side; ``reset_cases`` section E1 (release 1.3), failing on a few cases, finding P1 below
+     - reset table; ``reset_window`` part 2 covers an idle ``clk`` side; ``reset_cases`` section E1 (release 1.3), failing on a few cases, finding H1 below
    * - E2
      - A table write held through a core reset, then a host reset 1 to 27
        cycles after ``rst_n`` rose, with no overlap: dropped, where the
@@ -510,7 +510,7 @@ after round E.
      - medium
      - The table-write row gives the pickup time (30 to 32 cycles after
        ``rst_n`` rises) and drops the write on a host reset before it.
-     - reset table; ``reset_cases`` section E2 and ``pickup`` (release 1.3), failing on one case each, finding P1 below
+     - reset table; ``reset_cases`` section E2 and ``pickup`` (release 1.3), failing on one case each, finding H1 below
    * - E3
      - A table write taken by the ``clk`` side and abandoned by a host reset
        reads ``STATUS`` bit 1 as 0 while it waits in the engine, and a later
@@ -645,7 +645,7 @@ one miss, which stays in as listed.
      - Severity
      - Fix
      - Covered by
-   * - P1
+   * - H1
      - A host reset falling 29.0 to 30.0 ``clk`` cycles after ``rst_n``
        rises leaves a held table write, or a write posted as the core leaves
        reset, carried out, where the reset table says that a host reset
