@@ -265,7 +265,7 @@ four-state run gives the same counts and event times.
 What release 1.3 ran
 --------------------
 
-The clean-checkout run C5 (``runs/release.rst``, on ``4477f37``) ran, on the filled
+The clean-checkout run C6 (``runs/release.rst``) ran, on the filled
 partition and the filled top, every check of the sign-off command that C4
 ran, with ``[decks] density = true`` and the extra rules at both levels,
 and ``frozen`` comparing each level with its start (release 1.0's

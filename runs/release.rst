@@ -71,13 +71,20 @@ filled partition's, and changes nothing else.
    * - C6
      - ``3dc2fb4``
      - ``make signoff`` in a fresh clone, empty build folder, lock beside it
-     - @@C6TIME@@
-     - @@C6OUT@@
+     - 6697 s
+     - exit code 0; SIGNOFF PASS ``antenna_quad_fill`` (31 passed) and
+       ``riverbed_cpc_fill`` (32 passed; ``drc`` with density and the
+       extra rules, ``frozen``, ``levels`` and ``record`` among them);
+       ``frozen-table-check`` passes for both ECOs; own checks 8 of 8;
+       generated tables and pictures written; every figure equal to C5's
    * - R6
      - ``3dc2fb4``
      - ``make release`` on C6's build
-     - @@R6TIME@@
-     - @@R6OUT@@
+     - 1280 s
+     - exit code 0; SIGNOFF PASS at both levels with the release bars (31
+       and 32 checks passed); the kit's extra rules left out as in R5. R6
+       ran while C6's IR-drop check was still running on the same build;
+       neither writes what the other reads
    * - P5
      - ``4477f37``
      - ``make bench-four-state`` in a clone, of release 1.2's testbench
@@ -106,7 +113,8 @@ The sources, scripts and tools of ``4477f37`` and ``dee33a7`` equal those
 of ``3dc2fb4`` but for the Makefile's settings of the port-budget table,
 which neither P5, CI nor the own checks on bad inputs read.
 
-C5 rebuilt the chain 1.0, 1.1, 1.2 and the fill from committed files. Its
+C5 and C6 rebuilt the chain 1.0, 1.1, 1.2 and the fill from committed
+files. Their
 routed layouts carry the SHA-256 of C4 (partition ``29edfaf8…`` and
 ``e4975d0e…``, release 1.2's top ``9a55f27a…`` and ``6f4dbbf6…``). The fill
 stage's DEF and SPEF are byte-identical to those of the working build
