@@ -36,8 +36,8 @@ $(BUILD)/synth/$1/hierarchy/$1.v: $(BUILD)/synth/$1/hierarchy/inputs.sha
 		> $$(@D)/synth.log 2>&1 || { tail -30 $$(@D)/synth.log; exit 1; }
 endef
 
-$(eval $(call synthesis,antenna_quad,constraints/antenna_quad.func.sdc,$(if $(DEROTATOR_STAGES),parameter=DEROTATOR_STAGES=$(DEROTATOR_STAGES))))
-$(eval $(call synthesis,riverbed_cpc,constraints/riverbed_cpc.func.sdc,blackbox=antenna_quad))
+$(eval $(call synthesis,antenna_quad,$(QUAD_SDC),$(if $(DEROTATOR_STAGES),parameter=DEROTATOR_STAGES=$(DEROTATOR_STAGES))))
+$(eval $(call synthesis,riverbed_cpc,$(TOP_SDC),blackbox=antenna_quad))
 
 # equivalence of the partition with its RTL
 $(BUILD)/eqcheck/antenna_quad/inputs.sha: FORCE

@@ -11,6 +11,14 @@ TOP_SDC ?= constraints/riverbed_cpc.func.sdc
 QUAD := $(LAYOUT)/antenna_quad
 TOP := $(LAYOUT)/riverbed_cpc
 
+# the stage that the final one starts from, the routed database or the power recovery after it, and
+# the folder whose parasitics each level's timing views are written from, its own or its filled one's
+QUAD_ROUTED_STAGE ?= 5_3_eco
+TOP_ROUTED_STAGE ?= 5_3_eco
+QUAD_VIEW_PARASITICS ?= $(QUAD)
+TOP_VIEW_PARASITICS ?= $(TOP)
+LAYOUT_POWER := flow/common/power.tcl
+
 # the stage that CI reaches is the placed netlist that the Makefile proves and judges
 QUAD_PLACED_DEF := $(QUAD)/3_global.def
 QUAD_PLACED_NETLIST := $(QUAD)/3_global.v
@@ -81,17 +89,20 @@ $(eval $(call layout-stage,$(QUAD),4_cts,3_place,flow/antenna_quad/cts.tcl,$(QUA
 $(eval $(call layout-stage,$(QUAD),5_1_grt,4_cts,flow/antenna_quad/grt.tcl,$(QUAD_SHARED),$(QUAD_ENV)))
 $(eval $(call layout-stage,$(QUAD),5_2_route,5_1_grt,flow/antenna_quad/route.tcl,$(QUAD_SHARED),$(QUAD_ENV)))
 $(eval $(call layout-stage,$(QUAD),5_3_eco,5_2_route,flow/antenna_quad/eco.tcl,$(QUAD_SHARED),$(QUAD_ENV)))
-$(eval $(call layout-stage,$(QUAD),final,5_3_eco,flow/antenna_quad/finish.tcl,$(QUAD_SHARED),$(QUAD_ENV)))
+$(eval $(call layout-stage,$(QUAD),5_4_power,5_3_eco,flow/antenna_quad/power.tcl,$(QUAD_SHARED) $(LAYOUT_POWER),$(QUAD_ENV)))
+$(eval $(call layout-stage,$(QUAD),final,$(QUAD_ROUTED_STAGE),flow/antenna_quad/finish.tcl,$(QUAD_SHARED),$(QUAD_ENV) LAYOUT_ROUTED_STAGE=$(QUAD_ROUTED_STAGE)))
 
 $(QUAD_FINAL_VIEWS): $(QUAD)/final.odb
 
 # each corner's timing view in a session of its own, so that none takes another corner's delays
-$(QUAD)/views.sha: $(QUAD)/final.odb FORCE
-	$(call refresh-stamp,$(QUAD)/final.odb $(QUAD_FINAL_VIEWS) flow/antenna_quad/views.tcl $(QUAD_SHARED),$(LAYOUT_THREADS))
+QUAD_VIEW_SPEFS := $(filter-out $(QUAD_FINAL_VIEWS),$(addprefix $(QUAD_VIEW_PARASITICS)/,final_slow.spef final_typ.spef final_fast.spef))
+
+$(QUAD)/views.sha: $(QUAD)/final.odb $(QUAD_VIEW_SPEFS) FORCE
+	$(call refresh-stamp,$(QUAD)/final.odb $(QUAD_FINAL_VIEWS) $(QUAD_VIEW_SPEFS) flow/antenna_quad/views.tcl $(QUAD_SHARED),$(LAYOUT_THREADS))
 
 $(QUAD_VIEWS) &: $(QUAD)/views.sha
 	for corner in slow typ fast; do \
-		$(QUAD_ENV) LAYOUT_CORNER=$$corner $(LAYPNR) -log $(QUAD)/views_$$corner.log \
+		$(QUAD_ENV) LAYOUT_CORNER=$$corner LAYOUT_VIEW_PARASITICS=$(abspath $(QUAD_VIEW_PARASITICS)) $(LAYPNR) -log $(QUAD)/views_$$corner.log \
 			flow/antenna_quad/views.tcl > /dev/null || { tail -20 $(QUAD)/views_$$corner.log; exit 1; }; \
 	done
 
@@ -123,23 +134,26 @@ $(eval $(call layout-stage,$(TOP),4_cts,3_place,flow/riverbed_cpc/cts.tcl,$(TOP_
 $(eval $(call layout-stage,$(TOP),5_1_grt,4_cts,flow/riverbed_cpc/grt.tcl,$(TOP_SHARED),$(TOP_ENV)))
 $(eval $(call layout-stage,$(TOP),5_2_route,5_1_grt,flow/riverbed_cpc/route.tcl,$(TOP_SHARED),$(TOP_ENV)))
 $(eval $(call layout-stage,$(TOP),5_3_eco,5_2_route,flow/riverbed_cpc/eco.tcl,$(TOP_SHARED),$(TOP_ENV)))
-$(eval $(call layout-stage,$(TOP),final,5_3_eco,flow/riverbed_cpc/finish.tcl,$(TOP_SHARED),$(TOP_ENV)))
+$(eval $(call layout-stage,$(TOP),5_4_power,5_3_eco,flow/riverbed_cpc/power.tcl,$(TOP_SHARED) $(LAYOUT_POWER),$(TOP_ENV)))
+$(eval $(call layout-stage,$(TOP),final,$(TOP_ROUTED_STAGE),flow/riverbed_cpc/finish.tcl,$(TOP_SHARED),$(TOP_ENV) LAYOUT_ROUTED_STAGE=$(TOP_ROUTED_STAGE)))
 
 $(TOP_FINAL_VIEWS): $(TOP)/final.odb
 
-$(TOP)/views.sha: $(TOP)/final.odb FORCE
-	$(call refresh-stamp,$(TOP)/final.odb $(TOP_FINAL_VIEWS) flow/riverbed_cpc/views.tcl $(TOP_SHARED),$(LAYOUT_THREADS))
+TOP_VIEW_SPEFS := $(filter-out $(TOP_FINAL_VIEWS),$(addprefix $(TOP_VIEW_PARASITICS)/,final_slow.spef final_typ.spef final_fast.spef))
+
+$(TOP)/views.sha: $(TOP)/final.odb $(TOP_VIEW_SPEFS) FORCE
+	$(call refresh-stamp,$(TOP)/final.odb $(TOP_FINAL_VIEWS) $(TOP_VIEW_SPEFS) flow/riverbed_cpc/views.tcl $(TOP_SHARED),$(LAYOUT_THREADS))
 
 $(TOP_VIEWS) &: $(TOP)/views.sha
 	for corner in slow typ fast; do \
-		$(TOP_ENV) LAYOUT_CORNER=$$corner $(LAYPNR) -log $(TOP)/views_$$corner.log \
+		$(TOP_ENV) LAYOUT_CORNER=$$corner LAYOUT_VIEW_PARASITICS=$(abspath $(TOP_VIEW_PARASITICS)) $(LAYPNR) -log $(TOP)/views_$$corner.log \
 			flow/riverbed_cpc/views.tcl > /dev/null || { tail -20 $(TOP)/views_$$corner.log; exit 1; }; \
 	done
 
 # hand-over checks of the assembled GDS and the top's abstract, and the top's SDC as the chip reads it;
 # the top handed over is release 1.2's, the routed top with the functional change and the reset fix
-HANDOFF_TOP := $(LAYOUT)/riverbed_cpc_fix
-HANDOFF_CONSTRAINTS := $(BUILD)/eco/fix_src/constraints
+HANDOFF_TOP ?= $(LAYOUT)/riverbed_cpc_fix
+HANDOFF_CONSTRAINTS ?= $(BUILD)/eco/fix_src/constraints
 
 HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
 HANDOFF_SESSION := openroad -no_init -no_splash -threads 4 -exit

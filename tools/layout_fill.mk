@@ -6,6 +6,8 @@ FILL_PYTHON := $(or $(PYTHON_EXE),python3)
 QUAD_FILL := $(LAYOUT)/antenna_quad_fill
 TOP_FILL := $(LAYOUT)/riverbed_cpc_fill
 FILL_STAGE := final.gds final.def final.odb final_slow.spef final_typ.spef final_fast.spef
+# the routed top that the top's fill starts from: release 1.2's, or a build's own top
+FILL_TOP_START ?= $(LAYOUT)/riverbed_cpc_fix
 FILL_LAYOUTS := $(addprefix $(QUAD_FILL)/,$(FILL_STAGE)) $(addprefix $(TOP_FILL)/,$(FILL_STAGE))
 
 .PHONY: fill-layout check-fill-timing check-fill-timing-bad
@@ -29,7 +31,7 @@ $(addprefix $1/,$(FILL_STAGE)) &: $1/inputs.sha
 endef
 
 $(eval $(call fill-stage,$(QUAD_FILL),$(QUAD),antenna_quad,,))
-$(eval $(call fill-stage,$(TOP_FILL),$(LAYOUT)/riverbed_cpc_fix,riverbed_cpc,$(QUAD_FILL)/final.gds,--partition antenna_quad=$(QUAD_FILL)/final.gds))
+$(eval $(call fill-stage,$(TOP_FILL),$(FILL_TOP_START),riverbed_cpc,$(QUAD_FILL)/final.gds,--partition antenna_quad=$(QUAD_FILL)/final.gds))
 
 # flat timing on the parasitics of both filled levels, against the same sessions on the routed ones
 
