@@ -176,6 +176,51 @@ bench-all-1.3:
 	done; \
 	exit $$status
 
+# release 1.4: clock gates on the registers that hold, in RTL, so that both levels are built again
+# through the whole flow from a patched copy of release 1.3's sources, in a build folder of their
+# own, with a power-recovery stage after routing and each level's fill; the timing views of both
+# levels are written from their filled parasitics
+POWER_PATCHES := $(wildcard eco/reset_pickup.patch eco/power_gating.patch)
+POWER_SOURCE := $(BUILD)/eco/power_src
+POWER_BUILD := $(BUILD)/power
+POWER_LAYOUT := $(POWER_BUILD)/layout
+POWER_SETTINGS = BUILD=$(POWER_BUILD) RTL_FILES="$$(ls $(POWER_SOURCE)/rtl/*.sv | LC_ALL=C sort | tr '\n' ' ')" \
+	QUAD_SDC=$(POWER_SOURCE)/constraints/antenna_quad.func.sdc TOP_SDC=$(POWER_SOURCE)/constraints/riverbed_cpc.func.sdc \
+	QUAD_ROUTED_STAGE=5_4_power TOP_ROUTED_STAGE=5_4_power \
+	QUAD_VIEW_PARASITICS=$(POWER_LAYOUT)/antenna_quad_fill TOP_VIEW_PARASITICS=$(POWER_LAYOUT)/riverbed_cpc_fill \
+	FILL_TOP_START=$(POWER_LAYOUT)/riverbed_cpc HANDOFF_TOP=$(POWER_LAYOUT)/riverbed_cpc \
+	HANDOFF_CONSTRAINTS=$(POWER_SOURCE)/constraints CHECK_CONSTRAINTS=$(POWER_SOURCE)/constraints \
+	CHECK_DESIGN_FILE=designs/riverbed_cpc_power.json BUDGET_SIGNOFF=$(BUILD)/signoff/antenna_quad_power
+power_make = $(MAKE) --no-print-directory $(POWER_SETTINGS)
+POWER_CONFIGS := antenna_quad_power riverbed_cpc_power
+POWER_VIEWS := $(addprefix $(POWER_LAYOUT)/riverbed_cpc/,riverbed_cpc.lef riverbed_cpc_slow.lib riverbed_cpc_typ.lib riverbed_cpc_fast.lib) \
+	$(POWER_LAYOUT)/antenna_quad_fill/gds_readback.rpt $(POWER_LAYOUT)/riverbed_cpc_fill/gds_readback.rpt
+
+.PHONY: power-source power-layout power-views frozen-start signoff-1.3 release-1.3
+
+power-source: $(POWER_SOURCE)/applied
+
+# the bench's design file that a bench run writes into a copy is not one of its sources
+$(BUILD)/eco/power_inputs.sha: $(CASES_SOURCE)/applied FORCE
+	$(call refresh-stamp,$$(find $(CASES_SOURCE) -type f -not -name applied -not -name bench.json | LC_ALL=C sort) $(POWER_PATCHES),)
+
+$(POWER_SOURCE)/applied: $(BUILD)/eco/power_inputs.sha
+	rm -rf $(POWER_SOURCE)
+	mkdir -p $(POWER_SOURCE)
+	cp -r $(addprefix $(CASES_SOURCE)/,$(CHANGE_FOLDERS)) $(POWER_SOURCE)/
+	for patch in $(POWER_PATCHES); do patch -p1 -s -d $(POWER_SOURCE) < $$patch; done
+	touch $@
+
+power-layout: power-source
+	$(power_make) layout-final fill-layout
+
+power-views: power-layout
+	$(power_make) handoff-checks $(POWER_VIEWS)
+
+# the earliest stage of release 1.0's chain at each level, which holds the ports, pins and outline
+# that release 1.4 keeps
+frozen-start: $(QUAD)/1_floorplan.odb $(TOP)/1_floorplan.odb
+
 # the partition first, since the top's check of levels reads its report
 signoff: release-layout views
 	status=0; \

@@ -378,7 +378,9 @@ def main():
                     box = shape.bbox()
                     target.write(f"{name} {box.left} {box.bottom} {box.right} {box.top}\n")
 
+    # no write dates, so that two builds of one commit give the same bytes
     options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
     layout.write(args.out, options)
     report["seconds"] = round(time.time() - started, 1)
     if args.report:

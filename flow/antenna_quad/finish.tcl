@@ -3,7 +3,9 @@ source [file dirname [file normalize [info script]]]/setup.tcl
 source $flow_dir/../common/clock.tcl
 source $flow_dir/../common/final.tcl
 
-load_design $design 5_3_eco
+# the routed database, or the power-recovery stage after it where the build has one
+set routed_stage [expr {[info exists ::env(LAYOUT_ROUTED_STAGE)] ? $::env(LAYOUT_ROUTED_STAGE) : "5_3_eco"}]
+load_design $design $routed_stage
 set ::clock_tree_built 1
 read_constraints $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]

@@ -15,8 +15,10 @@ foreach line [split $text "\n"] {
 }
 close $target
 
-# parasitics ahead of the constraints, so that the port budgets count from the routed tree
-read_spef $results/final_$corner.spef
+# parasitics ahead of the constraints, so that the port budgets count from the routed tree; a build
+# with fill names the filled layout's folder
+set parasitics [expr {[info exists ::env(LAYOUT_VIEW_PARASITICS)] ? $::env(LAYOUT_VIEW_PARASITICS) : $results}]
+read_spef $parasitics/final_$corner.spef
 set ::clock_tree_built 1
 read_constraints $sdc
 set_propagated_clock [all_clocks]
