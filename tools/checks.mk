@@ -270,10 +270,19 @@ ACTIVITY_SOURCES = tb/cell_models.sv $(QUAD_CHECK_NETLIST) $(TOP_CHECK_NETLIST) 
 $(ACTIVITY_DIR)/inputs.sha: FORCE
 	$(call refresh-stamp,$(ACTIVITY_SOURCES),)
 
+# the bench's test thread, its tasks inlined, is one coroutine of 18 MB that the simulator cannot split,
+# and at -O1 the compiler took over half an hour on it. Files that large are compiled at -O0 without the
+# precompiled header, which was built at -O1, and the netlist and trace code keep -O1.
+ACTIVITY_COMPILE := $(ACTIVITY_DIR)/compile.mk
+
+# under an outer jobserver the simulator drops its -j and the compile gets only the slots that are free,
+# so MAKEFLAGS is cleared
 $(ACTIVITY_BINARY): $(ACTIVITY_DIR)/inputs.sha $(SCAN_DIR)/cells.v
 	mkdir -p $(ACTIVITY_DIR)
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --timescale 1ns/1ps -I$(ACTIVITY_INC) --top-module riverbed_tb \
-		-j $(CHECK_THREADS) --output-split 4000 -MAKEFLAGS 'OPT_FAST=-O1 OPT_SLOW=-O1' --trace-saif --trace-underscore \
+	printf '%s\n' 'OPT_FAST = -O1' 'OPT_SLOW = -O1' 'large := $$(patsubst %.cpp,%.o,$$(shell find . -maxdepth 1 -name "*.cpp" -size +4M))' \
+		'$$(large): OPT_FAST = -O0' '$$(large): VK_PCH_I_FAST = -include $$(VM_PREFIX)__pch.h' > $(ACTIVITY_COMPILE)
+	MAKEFLAGS= verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --timescale 1ns/1ps -I$(ACTIVITY_INC) --top-module riverbed_tb \
+		-j $(CHECK_THREADS) --output-split 4000 -MAKEFLAGS '-f $(abspath $(ACTIVITY_COMPILE))' --trace-saif --trace-underscore \
 		--Mdir $(ACTIVITY_DIR)/obj $(SCAN_DIR)/cells.v tb/cell_models.sv $(BENCH_MACROS) $(QUAD_CHECK_NETLIST) $(TOP_CHECK_NETLIST) \
 		$(ACTIVITY_BENCH) tb/activity_window.sv > $(ACTIVITY_DIR)/build.log 2>&1 || { grep -m 10 "%Error" $(ACTIVITY_DIR)/build.log; exit 1; }
 
