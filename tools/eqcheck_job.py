@@ -43,6 +43,8 @@ def main():
     parser.add_argument("--clock", action="append", default=[])
     parser.add_argument("--constant", action="append", default=[], help="NAME=0|1")
     parser.add_argument("--remove-port", action="append", default=[])
+    parser.add_argument("--clock-gates-as-enables", action="store_true",
+                        help="a clock gate of the netlist may stand for a load enable of the reference")
     parser.add_argument("--wall", type=int, default=1800)
     parser.add_argument("--threads", type=int, default=4)
     options = parser.parse_args()
@@ -79,6 +81,8 @@ def main():
     if options.constant:
         pairs = [item.split("=", 1) for item in options.constant]
         lines.append("constants: {" + ", ".join(f"{name}: {value}" for name, value in pairs) + "}")
+    if options.clock_gates_as_enables:
+        lines.append("clock_gates: as_enables")
     if options.stages:
         shutil.copytree(options.stages, inputs / "stages")
         lines.append("hints: ['in/stages']")

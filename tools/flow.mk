@@ -68,3 +68,35 @@ $(BUILD)/eqcheck/antenna_quad/synth.pass: $(BUILD)/synth/antenna_quad/antenna_qu
 $(BUILD)/eqcheck/antenna_quad/placed.pass: $(QUAD_PLACED_NETLIST) $(BUILD)/synth/antenna_quad/antenna_quad.v $(BUILD)/eqcheck/antenna_quad/reference.v tools/eqcheck_job.py
 	$(call prove-partition,placed,$<)
 	touch $@
+
+# release 1.4's gated netlists against release 1.3's RTL, with each clock gate of a netlist taken as
+# a load enable: the partition against its reference above (its RTL is unchanged since release 1.0),
+# the top against release 1.3's copy with the partition as a black box
+POWER_SYNTH := $(BUILD)/power/synth
+POWER_EQCHECK := $(BUILD)/eqcheck/power
+POWER_TOP_RTL = $$(ls $(BUILD)/eco/cases_src/rtl/*.sv | LC_ALL=C sort)
+EQUIVALENCE_POWER := $(POWER_EQCHECK)/antenna_quad.pass $(POWER_EQCHECK)/riverbed_cpc.pass
+
+# proof of a gated netlist: level, reference, netlist, clocks, further arguments
+define prove-gated
+	mkdir -p $(POWER_EQCHECK)
+	python3 tools/eqcheck_job.py --folder "$$(cd $(BUILD) && pwd -P)/eqcheck/power/$1" --top $1 \
+		--reference $2 --netlist $3 --stages $(POWER_SYNTH)/$1/stages $(addprefix --liberty ,$(SLOW_LIBERTY)) \
+		$(addprefix --clock ,$4) --constant scan_en=0 --constant test_mode=0 --remove-port scan_out \
+		--clock-gates-as-enables --wall $(EQCHECK_WALL) --threads $(EQCHECK_THREADS) $5
+	cd "$$(cd $(BUILD) && pwd -P)/eqcheck/power/$1" && { eqcheck --config job.yaml > run.log 2>&1; \
+		status=$$?; grep -h "Verdict" run.log | tail -1; exit $$status; }
+endef
+
+$(POWER_EQCHECK)/riverbed_cpc.reference.v: $(BUILD)/eco/cases_src/applied
+	mkdir -p $(@D)
+	gatesyn ref --top riverbed_cpc $(addprefix --lib ,$(SLOW_LIBERTY)) --blackbox antenna_quad --remove-port scan_out \
+		--findings $@.found -o $@ $(POWER_TOP_RTL) > $(@D)/riverbed_cpc.reference.log 2>&1 || { tail -20 $(@D)/riverbed_cpc.reference.log; exit 1; }
+
+$(POWER_EQCHECK)/antenna_quad.pass: $(POWER_SYNTH)/antenna_quad/antenna_quad.v $(BUILD)/eqcheck/antenna_quad/reference.v tools/eqcheck_job.py
+	$(call prove-gated,antenna_quad,$(BUILD)/eqcheck/antenna_quad/reference.v,$<,clk)
+	touch $@
+
+$(POWER_EQCHECK)/riverbed_cpc.pass: $(POWER_SYNTH)/riverbed_cpc/riverbed_cpc.v $(POWER_EQCHECK)/riverbed_cpc.reference.v tools/eqcheck_job.py
+	$(call prove-gated,riverbed_cpc,$(POWER_EQCHECK)/riverbed_cpc.reference.v,$<,clk hclk)
+	touch $@
