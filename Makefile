@@ -79,7 +79,7 @@ endef
 
 $(eval $(call density-table,partition_routed,$(BUILD)/layout/antenna_quad/final.gds,$(BUILD)/layout/antenna_quad/final.def,antenna_quad))
 $(eval $(call density-table,partition_filled,$(QUAD_FILL)/final.gds,$(QUAD_FILL)/final.def,antenna_quad))
-$(eval $(call density-table,block_routed,$(BUILD)/layout/riverbed_cpc_fix/final.gds,$(BUILD)/layout/riverbed_cpc_fix/final.def,riverbed_cpc))
+$(eval $(call density-table,block_routed,$(FILL_TOP_START)/final.gds,$(FILL_TOP_START)/final.def,riverbed_cpc))
 $(eval $(call density-table,block_filled,$(TOP_FILL)/final.gds,$(TOP_FILL)/final.def,riverbed_cpc))
 
 density_section = printf '%s\n%s\n\n' '$1' "$$(echo '$1' | tr -c '\n' '~')"; tail -n +3 $(DENSITY)/$2.rst; echo
@@ -190,13 +190,14 @@ POWER_SETTINGS = BUILD=$(POWER_BUILD) RTL_FILES="$$(ls $(POWER_SOURCE)/rtl/*.sv 
 	QUAD_VIEW_PARASITICS=$(POWER_LAYOUT)/antenna_quad_fill TOP_VIEW_PARASITICS=$(POWER_LAYOUT)/riverbed_cpc_fill \
 	FILL_TOP_START=$(POWER_LAYOUT)/riverbed_cpc HANDOFF_TOP=$(POWER_LAYOUT)/riverbed_cpc \
 	HANDOFF_CONSTRAINTS=$(POWER_SOURCE)/constraints CHECK_CONSTRAINTS=$(POWER_SOURCE)/constraints \
-	CHECK_DESIGN_FILE=designs/riverbed_cpc_power.json BUDGET_SIGNOFF=$(BUILD)/signoff/antenna_quad_power
+	CHECK_DESIGN_FILE=designs/riverbed_cpc_power.json BUDGET_SIGNOFF=$(BUILD)/signoff/antenna_quad_power \
+	RELEASE_LAYOUT=$(POWER_LAYOUT) PATHS_RECORDED_AS="antenna_quad=antenna_quad_power riverbed_cpc=riverbed_cpc_power"
 power_make = $(MAKE) --no-print-directory $(POWER_SETTINGS)
 POWER_CONFIGS := antenna_quad_power riverbed_cpc_power
 POWER_VIEWS := $(addprefix $(POWER_LAYOUT)/riverbed_cpc/,riverbed_cpc.lef riverbed_cpc_slow.lib riverbed_cpc_typ.lib riverbed_cpc_fast.lib) \
 	$(POWER_LAYOUT)/antenna_quad_fill/gds_readback.rpt $(POWER_LAYOUT)/riverbed_cpc_fill/gds_readback.rpt
 
-.PHONY: power-source power-layout power-views frozen-start signoff-1.3 release-1.3
+.PHONY: power-source power-layout power-partition power-views frozen-start signoff-1.3 release-1.3 equivalence-power
 
 power-source: $(POWER_SOURCE)/applied
 
@@ -214,15 +215,41 @@ $(POWER_SOURCE)/applied: $(BUILD)/eco/power_inputs.sha
 power-layout: power-source
 	$(power_make) layout-final fill-layout
 
+# the partition alone, up to its timing views, ahead of the top
+power-partition: power-source
+	$(power_make) $(addprefix $(POWER_LAYOUT)/antenna_quad/,antenna_quad.lef antenna_quad_slow.lib antenna_quad_typ.lib antenna_quad_fast.lib)
+
 power-views: power-layout
 	$(power_make) handoff-checks $(POWER_VIEWS)
+
+equivalence-power: power-layout
+	$(MAKE) --no-print-directory $(EQUIVALENCE_POWER)
 
 # the earliest stage of release 1.0's chain at each level, which holds the ports, pins and outline
 # that release 1.4 keeps
 frozen-start: $(QUAD)/1_floorplan.odb $(TOP)/1_floorplan.odb
 
-# the partition first, since the top's check of levels reads its report
-signoff: release-layout views
+# release 1.4, the partition first, since the top's check of levels reads its report; the own checks
+# and the generated tables run on release 1.4's build
+signoff: power-views frozen-start
+	status=0; \
+	for config in $(POWER_CONFIGS); do \
+		signoff run -j 8 signoff/$$config.toml || status=1; \
+	done; \
+	$(power_make) own-checks || status=1; \
+	$(power_make) handoff-tables || status=1; \
+	exit $$status
+
+# the release bars of both levels on the build that signoff made
+release: power-views frozen-start
+	status=0; \
+	for config in $(POWER_CONFIGS); do \
+		signoff run -j 8 signoff/$$config.toml --release --out $(BUILD)/release/$$config || status=1; \
+	done; \
+	exit $$status
+
+# release 1.3, as it was signed off
+signoff-1.3: release-layout views
 	status=0; \
 	$(MAKE) --no-print-directory frozen-table-check || status=1; \
 	for config in $(RELEASE_CONFIGS); do \
@@ -232,8 +259,7 @@ signoff: release-layout views
 	$(MAKE) --no-print-directory handoff-tables $(RELEASE_CHECKS) || status=1; \
 	exit $$status
 
-# the release bars of both levels on the build that signoff made
-release: release-layout views
+release-1.3: release-layout views
 	status=0; \
 	for config in $(RELEASE_CONFIGS); do \
 		signoff run -j 8 signoff/$$config.toml --release --out $(BUILD)/release/$$config || status=1; \
