@@ -176,6 +176,35 @@ bench-all-1.3:
 	done; \
 	exit $$status
 
+# release 1.3's cases with the host-reset cut-off of the corrected reset table and the cases at its ends, a
+# fourth patch on a copy of release 1.3's copy; the RTL is release 1.2's
+PICKUP_PATCH := eco/reset_pickup.patch
+PICKUP_SOURCE := $(BUILD)/eco/pickup_src
+
+.PHONY: pickup-source bench-pickup bench-all-pickup
+
+pickup-source: $(PICKUP_SOURCE)/applied
+
+$(BUILD)/eco/pickup_inputs.sha: $(CASES_SOURCE)/applied FORCE
+	$(call refresh-stamp,$$(find $(CASES_SOURCE) -type f -not -name applied -not -name bench.json | LC_ALL=C sort) $(PICKUP_PATCH),)
+
+$(PICKUP_SOURCE)/applied: $(BUILD)/eco/pickup_inputs.sha
+	rm -rf $(PICKUP_SOURCE)
+	mkdir -p $(PICKUP_SOURCE)
+	cp -r $(addprefix $(CASES_SOURCE)/,$(CHANGE_FOLDERS)) $(PICKUP_SOURCE)/
+	patch -p1 -s -d $(PICKUP_SOURCE) < $(PICKUP_PATCH)
+	touch $@
+
+bench-pickup: pickup-source
+	$(call patched_bench,designs/riverbed_cpc_pickup.json,$(PICKUP_SOURCE),bench_pickup)
+
+bench-all-pickup:
+	status=0; \
+	for target in bench-pickup bench-four-state-pickup bench-faults-pickup; do \
+		$(MAKE) --no-print-directory $$target || { echo "bench-all-pickup: $$target FAILED"; status=1; }; \
+	done; \
+	exit $$status
+
 # release 1.4: clock gates on the registers that hold, in RTL, so that both levels are built again
 # through the whole flow from a patched copy of release 1.3's sources, in a build folder of their
 # own, with a power-recovery stage after routing and each level's fill; the timing views of both
