@@ -42,8 +42,12 @@ bench-four-state-1.3: cases-source
 # The unbroken copy must pass both runs with the pickup one cycle earlier than the interface reference gives,
 # which is where the ports put it, so that a fault judged with that figure is refused for its own sake
 CASES_FAULTS := $(sort $(wildcard tests/cases/reset_cases_faults/*.patch))
-FAULTS_DIR := $(BUILD)/bench_1_3/faults
+FAULTS_SOURCE = $(CASES_SOURCE)
+FAULTS_DIR = $(BUILD)/bench_1_3/faults
 PORT_PICKUP := +pickup_early=29 +pickup_late=31
+UNBROKEN_PLUSARGS = $(PORT_PICKUP)
+# set where the copy's bench holds the corrected figure: the patches' own pickup plusargs are then dropped
+FAULTS_OWN_FIGURE =
 
 .PHONY: bench-faults-1.3 cases-faults
 
@@ -56,19 +60,20 @@ cases-faults: $(POPPY_DIR)/files.f
 	mkdir -p $(FAULTS_DIR); \
 	for run in pickup reset_cases; do \
 		log=$(FAULTS_DIR)/unbroken_$$run.log; \
-		poppy sim -f $(POPPY_DIR)/files.f -DFUNCTIONAL -I $(CASES_SOURCE)/tb --timescale 1ns/1ps \
-			--cache $(FAULTS_DIR)/cache --top riverbed_tb --seed 12 +test=$$run +seed=12 $(PORT_PICKUP) \
+		poppy sim -f $(POPPY_DIR)/files.f -DFUNCTIONAL -I $(FAULTS_SOURCE)/tb --timescale 1ns/1ps \
+			--cache $(FAULTS_DIR)/cache --top riverbed_tb --seed 12 +test=$$run +seed=12 $(UNBROKEN_PLUSARGS) \
 			+period_ns=$(BENCH_PERIOD) > $$log 2>&1 || true; \
-		if [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then echo "faults: unbroken copy passes $$run with $(PORT_PICKUP)"; \
-		else echo "faults: unbroken copy FAILS $$run with $(PORT_PICKUP) ($$log)"; status=1; fi; \
+		if [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then echo "faults: unbroken copy passes $$run$(if $(UNBROKEN_PLUSARGS), with $(UNBROKEN_PLUSARGS))"; \
+		else echo "faults: unbroken copy FAILS $$run$(if $(UNBROKEN_PLUSARGS), with $(UNBROKEN_PLUSARGS)) ($$log)"; status=1; fi; \
 	done; \
 	for fault in $(CASES_FAULTS); do \
 		name=$$(basename $$fault .patch); copy=$(FAULTS_DIR)/$$name; \
 		rm -rf $$copy; mkdir -p $$copy; \
-		cp -r $(addprefix $(CASES_SOURCE)/,$(CHANGE_FOLDERS)) $$copy/; \
+		cp -r $(addprefix $(FAULTS_SOURCE)/,$(CHANGE_FOLDERS)) $$copy/; \
 		patch -p1 -s -d $$copy < $$fault || { echo "faults: $$name does not apply"; status=1; continue; }; \
-		sed 's#^build/eco/cases_src/#$(abspath $(FAULTS_DIR))/'$$name'/#' $(POPPY_DIR)/files.f > $$copy/files.f; \
+		sed 's#^$(FAULTS_SOURCE)/#$(abspath $(FAULTS_DIR))/'$$name'/#' $(POPPY_DIR)/files.f > $$copy/files.f; \
 		expected=$$(sed -n 's/^expect: //p' $$fault); extra=$$(sed -n 's/^plusargs: //p' $$fault); \
+		if [ -n "$(FAULTS_OWN_FIGURE)" ]; then extra=$$(sed -E 's/\+pickup_(early|late)=[0-9]+//g' <<< "$$extra"); fi; \
 		findings=$$(tr ' ' '\n' <<< "$$expected" | grep -v '^pickup$$' | paste -sd, -); \
 		missed=""; \
 		for run in pickup reset_cases; do \
@@ -90,3 +95,15 @@ cases-faults: $(POPPY_DIR)/files.f
 		else echo "faults: $$name NOT refused by$$missed"; status=1; fi; \
 	done; \
 	test $$status -eq 0
+
+# the same runs and broken copies on the copy with the corrected reset table, whose bench holds the figure
+.PHONY: bench-four-state-pickup bench-faults-pickup
+
+bench-four-state-pickup: pickup-source
+	$(MAKE) --no-print-directory bench-four-state BENCH_DESIGN=designs/riverbed_cpc_pickup.json \
+		BENCH_INC=$(PICKUP_SOURCE)/tb POPPY_DIR=$(BUILD)/bench_pickup/poppy
+
+bench-faults-pickup: pickup-source
+	$(MAKE) --no-print-directory cases-faults BENCH_DESIGN=designs/riverbed_cpc_pickup.json \
+		POPPY_DIR=$(BUILD)/bench_pickup/poppy FAULTS_SOURCE=$(PICKUP_SOURCE) FAULTS_DIR=$(BUILD)/bench_pickup/faults \
+		UNBROKEN_PLUSARGS= FAULTS_OWN_FIGURE=1
