@@ -470,9 +470,11 @@ Resets
        state; otherwise ERROR, with no effect
    * - ``rst_n`` low after a table write answered OKAY
      - carried out, before the core reset if the ``clk`` side finished it
-       and otherwise once the core leaves reset, 30 to 32 cycles after
-       ``rst_n`` rises; while it waits ``STATUS`` bit 1 reads 1. A host
-       reset that falls before then drops it (``both``). A write that the
+       and otherwise once the core leaves reset; while it waits ``STATUS``
+       bit 1 reads 1. A host reset drops a write held over the core reset
+       if it falls less than 28 cycles after ``rst_n`` rises and leaves it
+       carried out if it falls more than 29 cycles after (``both``, and
+       the section below). A write that the
        engine finishes in the last three cycles before the reset nets
        assert is applied again with the same word, and a loop-state update
        made by a window in between is then overwritten
@@ -489,17 +491,19 @@ Resets
        the rise of the request and the fall of ``hresetn``; the ``clk``
        side is not idle until 16 cycles after a core reset ends, nor while
        it finishes an access that an earlier host reset abandoned. A write
+       whose request rises before the 29th ``clk`` edge after ``rst_n``
+       rises meets the cut-off of a held table write instead. A write
        that the ``clk`` side has taken is completed, while ``STATUS`` bit
        1 reads 0, and a core reset before the engine finishes it drops it
    * - ``hresetn`` high
      - the slave accepts a transfer in the first ``hclk`` cycle; a crossing
        access then waits until the ``clk`` side is idle
    * - both
-     - each reset acts by its own row. A host reset drops a write whose
-       request it clears before the ``clk`` side takes it, a table write
-       held through a core reset too, and a core reset then drops a write
-       that the ``clk`` side took but the core had not finished before the
-       core reset reached the engine
+     - each reset acts by its own row. A host reset drops a write that
+       the ``clk`` side has not taken before it sees ``hresetn`` fall, a
+       table write held through a core reset too, and a core reset then
+       drops a write that the ``clk`` side took but the core had not
+       finished before the core reset reached the engine
 
 Minimum low times are 16 ``clk`` cycles for ``rst_n`` and 4 ``hclk``
 cycles for ``hresetn``, with both clocks running. Each reset alone defines
@@ -513,3 +517,32 @@ writes both halves again.
 Releases 1.0 and 1.1 reset the core five cycles after ``rst_n`` changes,
 and a posted write answered OKAY can be lost across a core reset there
 (design review, Q3).
+
+Host reset after a core reset
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The ``clk`` side starts a table write held over a core reset at the 31st
+``clk`` edge after ``rst_n`` rises, the first at which it may start a
+request. It sees ``hresetn`` through a two-stage synchronizer, so it starts
+the write only if ``hresetn`` was still high at the 29th edge. Because
+``rst_n`` is asynchronous to ``clk``, that edge comes 28 to 29 cycles after
+``rst_n`` rises, by the phase of ``clk`` at the rise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``hresetn`` falls, ``clk`` cycles after ``rst_n`` rises
+     - Held table write
+   * - less than 28
+     - dropped
+   * - 28 to 29
+     - dropped if the fall comes before the 29th ``clk`` edge after the
+       rise, carried out otherwise
+   * - more than 29
+     - carried out
+
+A write posted as the core leaves reset, whose request rises before the
+29th edge, meets the same cut-off. One whose request rises later follows
+the ``hresetn`` row. ``STATUS`` bit 1 stays at 1 through the acknowledge,
+long after the ``clk`` side has started the write, so software can't time
+the cut-off with it.

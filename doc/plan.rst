@@ -1131,7 +1131,11 @@ layout.
   is then defined by ``hresetn`` alone, from any state.
 * After a core reset the ``clk`` side starts no request for 16 cycles, by
   which time the ``hclk`` side sees the core out of reset. A held table
-  write is therefore taken 30 to 32 cycles after ``rst_n`` rises.
+  write is therefore started at the 31st ``clk`` edge after ``rst_n``
+  rises, 30 to 31 cycles after the rise. The ``clk`` side sees ``hresetn``
+  through a two-stage synchronizer, so a host reset drops the write only
+  if it falls before the 29th edge, 28 to 29 cycles after the rise by the
+  phase of ``clk`` at the rise.
 
 A longer lead alone, covering a table write that waits up to 800 cycles for
 the end of a window, would lengthen the core reset latency to over 800
@@ -1160,9 +1164,10 @@ host reset alone could then start a write that no host issued.
        otherwise ERROR, with no effect
    * - table write answered OKAY
      - carried out, before the core reset if the ``clk`` side finished it
-       and otherwise once the core leaves reset, 30 to 32 cycles after
-       ``rst_n`` rises; while it waits ``STATUS`` bit 1 reads 1. A host
-       reset that falls before then drops it (``both``). A write that the
+       and otherwise once the core leaves reset; while it waits ``STATUS``
+       bit 1 reads 1. A host reset drops it if it falls less than 28
+       cycles after ``rst_n`` rises and leaves it carried out if it falls
+       more than 29 cycles after (``both``). A write that the
        engine finishes in the last three cycles before the reset nets
        assert is applied again with the same word, and a loop-state update
        made by a window in between is then overwritten
@@ -1179,14 +1184,16 @@ host reset alone could then start a write that no host issued.
        the rise of the request and the fall of ``hresetn``; the ``clk``
        side is not idle until 16 cycles after a core reset ends, nor while
        it finishes an access that an earlier host reset abandoned. A write
+       whose request rises before the 29th ``clk`` edge after ``rst_n``
+       rises meets the cut-off of a held table write instead. A write
        that the ``clk`` side has taken is completed, while ``STATUS`` bit
        1 reads 0, and a core reset before the engine finishes it drops it
    * - both
-     - each reset acts by its own row. A host reset drops a write whose
-       request it clears before the ``clk`` side takes it, a held table
-       write too, and a core reset then drops a write that the ``clk`` side
-       took but the core had not finished before the core reset reached the
-       engine
+     - each reset acts by its own row. A host reset drops a write that the
+       ``clk`` side has not taken before it sees ``hresetn`` fall, a held
+       table write too, and a core reset then drops a write that the
+       ``clk`` side took but the core had not finished before the core
+       reset reached the engine
 
 The minimum low times stay 16 ``clk`` cycles for ``rst_n`` and 4 ``hclk``
 cycles for ``hresetn``, with both clocks running. Either reset alone
