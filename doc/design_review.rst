@@ -656,9 +656,18 @@ one miss, which stays in as listed.
        it.
      - minor: it spans one cycle, errs towards a write carried out, and
        no write that the table calls carried out is lost
-     - Not fixed in this release. The RTL is right; the table's figure
-       would read 29 to 31 cycles for a host reset. The runs keep the
-       reference's figure, so ``pickup`` and sections E1 and E2 of
-       ``reset_cases`` fail as listed misses.
-     - ``pickup``, ``reset_cases`` E1 and E2, in Verilator and the
-       four-state simulator
+     - Specification corrected after release 1.3, with the RTL unchanged:
+       the reset table of the interface reference (Resets, the table-write,
+       ``hresetn`` and both rows, and the new section Host reset after a
+       core reset) and the specification's Release 1.2 change (its last
+       bullet and the reset table of release 1.2). A host reset drops a
+       held write if it falls before the 29th ``clk`` edge after ``rst_n``
+       rises, 28 to 29 cycles after the rise. The 29 to 31 cycles first
+       proposed here are too late when ``rst_n`` rises just before a
+       ``clk`` edge, where a fall at 28.35 cycles leaves the write carried
+       out.
+     - ``pickup``, with eight cases at both ends of the cut-off, and
+       ``reset_cases`` E1 and E2 on the corrected figure, in Verilator and
+       the four-state simulator, and the six broken copies (Bench record
+       of the corrected host-reset cut-off). Release 1.3's runs keep the
+       old figure and fail as listed
