@@ -16,6 +16,9 @@ TOP := $(LAYOUT)/riverbed_cpc
 QUAD_ROUTED_STAGE ?= 5_3_eco
 TOP_ROUTED_STAGE ?= 5_3_eco
 QUAD_VIEW_PARASITICS ?= $(QUAD)
+# a DEF whose pins each level's floorplan keeps, where it replaces an earlier layout
+QUAD_PINS_FROM ?=
+TOP_PINS_FROM ?=
 TOP_VIEW_PARASITICS ?= $(TOP)
 LAYOUT_POWER := flow/common/power.tcl
 
@@ -25,9 +28,10 @@ QUAD_PLACED_NETLIST := $(QUAD)/3_global.v
 
 LAYOUT_HOOKS := tools/layout_hooks.tcl
 LAYOUT_HOOK_FILES := $(LAYOUT_HOOKS) tools/merge_cell_gds.py
-QUAD_ENV = LAYOUT_HOOKS=$(abspath $(LAYOUT_HOOKS)) LAYOUT_RESULTS=$(abspath $(QUAD)) LAYOUT_NETLIST=$(abspath $(QUAD_NETLIST)) LAYOUT_SDC=$(abspath $(QUAD_SDC))
+QUAD_ENV = LAYOUT_HOOKS=$(abspath $(LAYOUT_HOOKS)) LAYOUT_RESULTS=$(abspath $(QUAD)) LAYOUT_NETLIST=$(abspath $(QUAD_NETLIST)) LAYOUT_SDC=$(abspath $(QUAD_SDC)) \
+	$(if $(QUAD_PINS_FROM),LAYOUT_PINS_FROM=$(abspath $(QUAD_PINS_FROM)))
 TOP_ENV = LAYOUT_HOOKS=$(abspath $(LAYOUT_HOOKS)) LAYOUT_RESULTS=$(abspath $(TOP)) LAYOUT_NETLIST=$(abspath $(TOP_NETLIST)) LAYOUT_SDC=$(abspath $(TOP_SDC)) \
-	LAYOUT_PARTITION_VIEWS=$(abspath $(QUAD))
+	LAYOUT_PARTITION_VIEWS=$(abspath $(QUAD)) $(if $(TOP_PINS_FROM),LAYOUT_PINS_FROM=$(abspath $(TOP_PINS_FROM)))
 
 .PHONY: place-ci place-quad views-quad place-top place layout-picture check-floorplan check-floorplan-top layout-final flat-timing
 
@@ -64,8 +68,8 @@ endef
 QUAD_SHARED = $(LAYOUT_COMMON) $(LAYOUT_HOOK_FILES) flow/antenna_quad/setup.tcl flow/antenna_quad/settings.tcl $(QUAD_SDC)
 QUAD_PLACE_SCRIPTS := $(addprefix flow/antenna_quad/,floorplan.tcl pdn.tcl place.tcl)
 
-$(QUAD)/inputs.sha: $(QUAD_NETLIST) FORCE
-	$(call refresh-stamp,$(QUAD_NETLIST) $(QUAD_SHARED) $(QUAD_PLACE_SCRIPTS),$(LAYOUT_THREADS))
+$(QUAD)/inputs.sha: $(QUAD_NETLIST) $(QUAD_PINS_FROM) FORCE
+	$(call refresh-stamp,$(QUAD_NETLIST) $(QUAD_SHARED) $(QUAD_PLACE_SCRIPTS) $(QUAD_PINS_FROM),$(LAYOUT_THREADS))
 
 $(QUAD)/1_floorplan.odb: $(QUAD)/inputs.sha
 	$(QUAD_ENV) $(LAYPNR) -log $(QUAD)/1_floorplan.log flow/antenna_quad/floorplan.tcl > /dev/null \
@@ -109,8 +113,8 @@ $(QUAD_VIEWS) &: $(QUAD)/views.sha
 TOP_SHARED = $(LAYOUT_COMMON) $(LAYOUT_HOOK_FILES) flow/riverbed_cpc/setup.tcl flow/riverbed_cpc/settings.tcl $(TOP_SDC) $(QUAD_VIEWS)
 TOP_PLACE_SCRIPTS := $(addprefix flow/riverbed_cpc/,floorplan.tcl pdn.tcl place.tcl)
 
-$(TOP)/inputs.sha: $(TOP_NETLIST) $(QUAD_VIEWS) FORCE
-	$(call refresh-stamp,$(TOP_NETLIST) $(TOP_SHARED) $(TOP_PLACE_SCRIPTS),$(LAYOUT_THREADS))
+$(TOP)/inputs.sha: $(TOP_NETLIST) $(QUAD_VIEWS) $(TOP_PINS_FROM) FORCE
+	$(call refresh-stamp,$(TOP_NETLIST) $(TOP_SHARED) $(TOP_PLACE_SCRIPTS) $(TOP_PINS_FROM),$(LAYOUT_THREADS))
 
 $(TOP)/1_floorplan.odb: $(TOP)/inputs.sha
 	$(TOP_ENV) $(LAYPNR) -log $(TOP)/1_floorplan.log flow/riverbed_cpc/floorplan.tcl > /dev/null \
