@@ -220,6 +220,7 @@ POWER_SETTINGS = BUILD=$(POWER_BUILD) RTL_FILES="$$(ls $(POWER_SOURCE)/rtl/*.sv 
 	FILL_TOP_START=$(POWER_LAYOUT)/riverbed_cpc HANDOFF_TOP=$(POWER_LAYOUT)/riverbed_cpc \
 	HANDOFF_CONSTRAINTS=$(POWER_SOURCE)/constraints CHECK_CONSTRAINTS=$(POWER_SOURCE)/constraints \
 	CHECK_DESIGN_FILE=designs/riverbed_cpc_power.json BUDGET_SIGNOFF=$(BUILD)/signoff/antenna_quad_power \
+	QUAD_PINS_FROM=$(QUAD)/1_floorplan.def TOP_PINS_FROM=$(TOP)/1_floorplan.def \
 	RELEASE_LAYOUT=$(POWER_LAYOUT) PATHS_RECORDED_AS="antenna_quad=antenna_quad_power riverbed_cpc=riverbed_cpc_power"
 power_make = $(MAKE) --no-print-directory $(POWER_SETTINGS)
 POWER_CONFIGS := antenna_quad_power riverbed_cpc_power
@@ -241,11 +242,11 @@ $(POWER_SOURCE)/applied: $(BUILD)/eco/power_inputs.sha
 	for patch in $(POWER_PATCHES); do patch -p1 -s -d $(POWER_SOURCE) < $$patch; done
 	touch $@
 
-power-layout: power-source
+power-layout: power-source frozen-start
 	$(power_make) layout-final fill-layout
 
 # the partition alone, up to its timing views, ahead of the top
-power-partition: power-source
+power-partition: power-source frozen-start
 	$(power_make) $(addprefix $(POWER_LAYOUT)/antenna_quad/,antenna_quad.lef antenna_quad_slow.lib antenna_quad_typ.lib antenna_quad_fast.lib)
 
 power-views: power-layout

@@ -814,7 +814,7 @@ diff -ruN a/rtl/riverbed_cpc.sv b/rtl/riverbed_cpc.sv
          .request_address(core_address),
 diff -ruN a/rtl/spectrum_buffer.sv b/rtl/spectrum_buffer.sv
 --- a/rtl/spectrum_buffer.sv	2026-12-25 11:41:37.214241543 +0000
-+++ b/rtl/spectrum_buffer.sv	2026-12-25 11:41:37.257286338 +0000
++++ b/rtl/spectrum_buffer.sv	2026-12-25 12:58:04.951106862 +0000
 @@ -1,6 +1,7 @@
  module spectrum_buffer (
      input  logic        clk,
@@ -823,10 +823,13 @@ diff -ruN a/rtl/spectrum_buffer.sv b/rtl/spectrum_buffer.sv
      input  logic        sample_valid,
      input  logic        sample_start,
      input  logic [15:0] sample_i,
-@@ -58,6 +59,17 @@
+@@ -56,7 +57,18 @@
+     logic [8:0]  bank_address [2];
+     logic [31:0] write_data;
      logic [31:0] read_data [2];
-     logic [31:0] captured [2];
- 
+-    logic [31:0] captured [2];
++    logic [1:0][31:0] captured;
++
 +    logic        sample_change;
 +    logic        sample_clk;
 +    logic        data_change;
@@ -837,10 +840,9 @@ diff -ruN a/rtl/spectrum_buffer.sv b/rtl/spectrum_buffer.sv
 +    logic        address_clk;
 +    logic [1:0]  read_landed;
 +    logic [1:0]  capture_clk;
-+
+ 
      // port registers
      always_ff @(posedge clk or negedge reset_n) begin
-         if (!reset_n) begin
 @@ -71,7 +83,17 @@
          end
      end

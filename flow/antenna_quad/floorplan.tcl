@@ -75,7 +75,13 @@ set south_x1 [expr {$core_x1 + $state_width + $sram_halo_x + $pin_channel_margin
 set south_x2 [expr {$core_x2 - $pin_channel_margin}]
 set_io_pin_constraint -pin_names $north_pins -region top:$north_x1-$north_x2
 set_io_pin_constraint -pin_names $south_pins -region bottom:$south_x1-$south_x2
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 1 -min_distance_in_tracks
+# a level built again takes every pin from the layout it replaces, so that its abstract stays
+if {[info exists ::env(LAYOUT_PINS_FROM)]} {
+    source $flow_dir/../common/pins.tcl
+    place_pins_as $::env(LAYOUT_PINS_FROM)
+} else {
+    place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 1 -min_distance_in_tracks
+}
 
 # scan flops go in before the grid, which the swap does not survive on this kit
 

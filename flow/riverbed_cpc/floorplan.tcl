@@ -160,7 +160,13 @@ set_io_pin_constraint -pin_names [ports_matching {ahb_* hclk hresetn}] \
     -region bottom:[expr {$centre + [lindex $host_pins 0]}]-[expr {$centre + [lindex $host_pins 1]}]
 set_io_pin_constraint -pin_names [ports_matching {rst_n test_mode scan_*}] \
     -region bottom:[expr {$centre + [lindex $test_pins 0]}]-[expr {$centre + [lindex $test_pins 1]}]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 1 -min_distance_in_tracks
+# a level built again takes every pin from the layout it replaces, so that its abstract stays
+if {[info exists ::env(LAYOUT_PINS_FROM)]} {
+    source $flow_dir/../common/pins.tcl
+    place_pins_as $::env(LAYOUT_PINS_FROM)
+} else {
+    place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 1 -min_distance_in_tracks
+}
 
 set no_twin [swap_scan_flops]
 
