@@ -1,5 +1,5 @@
-Clean-checkout runs, releases 1.0 to 1.3
-========================================
+Release record
+==============
 
 .. list-table::
    :header-rows: 1
@@ -25,6 +25,90 @@ A fresh clone lists no tag, so each release is named by its commit.
 Release 1.3
 -----------
 
+Change
+~~~~~~
+
+Release 1.3 is commit ``3dc2fb4``. It fills both levels, so that the block
+meets the kit's density rules as a hard block, and changes no RTL and no
+cell, wire or net (specification, Release 1.3 change). Fill is the last
+stage of each level (``make fill-layout``): ``scripts/fill.py`` draws
+Activ and metal fill into a copy of the routed GDS, and the same metal is
+added to a copy of the routed database as fill shapes, from which each
+corner is extracted. The partition starts from release 1.0's routed
+partition and the top from release 1.2's routed top, which ``make``
+rebuilds along the chain 1.0, 1.1, 1.2; an ECO starts from the routed
+database, which holds no fill, and the fill stage then runs on its result.
+Each level has a sign-off configuration of its own for release 1.3,
+``signoff/antenna_quad_fill.toml`` and ``signoff/riverbed_cpc_fill.toml``,
+with the locked limits, ``[decks] density = true``, the kit's extra rules
+and a ``[frozen]`` table against its start that keeps ports, netlist,
+placement, clock tree, pins, pin order, outline and every wire and via,
+with only the pseudo-net of the fill shapes excepted. The fill plan and
+its review (findings F1 to F10) are in the design review, Release 1.3
+change, and the trials and figures in ``runs/fill.rst``.
+
+Sign-off's extraction does not count the database's fill (its slack is
+release 1.2's to the picosecond), while the layout flow's extraction does,
+so fill's effect on timing is judged by flat timing of both levels on the
+filled parasitics at both corners in both modes, against the same sessions
+without fill (``make check-fill-timing``, an own check). Fill costs
+0.007 ns of flat setup slack, on the ``hresetn`` path, which the top's own
+bound (+0.104 ns at sign-off) covers, and flat hold at the fast corner
+rises from +0.049 to +0.063 ns.
+
+The bench patch ``eco/reset_cases.patch``, applied after release 1.2's to
+a copy in ``build/eco/cases_src``, adds the runs ``pickup`` and
+``reset_cases`` (``runs/bench_1_3.rst``): a case of its own for each
+outcome of the reset table that had none, and the pickup of a held table
+write measured at the ports. Release 1.2's runs and five of the seven
+findings' sections pass in both simulators. The ports place the pickup at
+29 ``clk`` cycles after ``rst_n`` rises, where the reset table gives 30 to
+32, so ``pickup`` and sections E1 and E2 fail and stay in as listed miss
+H1 (minor: one cycle in which a host reset leaves a write carried out that
+the table calls dropped; design review, Release 1.3 change). No RTL was
+changed for it. The sign-off bench of release 1.3 runs release 1.2's ten
+runs, and the new cases run in ``make bench-1.3`` and ``make
+bench-four-state-1.3``.
+
+Against release 1.2
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2 (C4)
+     - Release 1.3 (C6)
+   * - fill
+     - none
+     - Activ and Metal1 to TopMetal2 at both levels, in the GDS; the metal
+       also in the database as fill shapes
+   * - cells added, removed, resized, moved; nets rerouted (``frozen``)
+     - against release 1.1: 682, 263, 0, 0; 17545
+     - against release 1.2 (top) and 1.0 (partition): 0, 0, 0, 0; 1, the
+       pseudo-net of the fill shapes, excepted
+   * - density, assembled block, lowest layer against its minimum
+     - Metal2 11.29% (35%), Activ 30.65% (35%); density not checked
+     - Metal2 37.50%, Activ 37.08%; every layer and window within the
+       kit's rules at both levels (sign-off ``drc`` with density)
+   * - flat setup and hold (own checks)
+     - +0.249 ns slow, +0.049 ns fast, without fill
+     - the same without fill; +0.242 ns and +0.063 ns on the filled
+       parasitics
+   * - hand-off GDS, DEF and SPEF
+     - routed
+     - filled (``build/layout/riverbed_cpc_fill/``)
+   * - abstract, timing views, netlist, SDC, ports, pins, outline
+     - release 1.2's
+     - unchanged
+   * - bench cases of the reset table
+     - several outcomes without a case; pickup not measured
+     - every outcome with a case but one unreachable half of B5; pickup
+       measured at 29 cycles (listed miss H1)
+
+Runs
+~~~~
+
 Release 1.3 is signed off by one ``make signoff`` run from a fresh clone of
 commit ``3dc2fb4`` with an empty build folder and the sign-off lock beside
 it (C6), followed by ``make release`` on the same build (R6). Both ran with
@@ -32,7 +116,9 @@ it (C6), followed by ``make release`` on the same build (R6). Both ran with
 commit ``4477f37``, passed every sign-off and own check but ended with exit
 code 2: ``make port-budgets`` looked for the partition's timing tables
 under release 1.0's sign-off folder. Commit ``3dc2fb4`` points it at the
-filled partition's, and changes nothing else.
+filled partition's, and changes nothing else. C6 took 6697 s (112 minutes)
+and gave the same verdicts and figures as C5. The commits after ``3dc2fb4``
+change only documents, run records and the tables that C5 and C6 generated.
 
 .. list-table::
    :header-rows: 1
@@ -158,8 +244,240 @@ Sign-off figures of C5
 reads the database's fill shapes, and which ``frozen.except`` names with
 its reason; no signal or supply net changed.
 
+State at sign-off
+~~~~~~~~~~~~~~~~~
+
+Release 1.3 is signed off by run C6 with the kit's density rules
+at both levels, passes the release bars in run R6, and every own check
+passes, the flat timing on the filled parasitics among them. Every layer
+of each level and of the assembled block meets the density rules after
+fill. Releases 1.2, 1.1 and 1.0 stay signed off by runs C4 and R4, C3 and
+R3, and C2 and R2, at their commits. ``signoff/pending`` is empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - State
+   * - RTL, model and testbench
+     - every bench run of release 1.2 passes in Verilator (sign-off
+       ``bench``, C6) and in the four-state simulator (run P5, on
+       ``4477f37``, whose sources equal the release commit's); release
+       1.3's cases pass but for listed miss H1 (``runs/bench_1_3.rst``);
+       sign-off ``design``, ``bench``, ``gatesim``, ``mutants`` and
+       ``coverage`` pass at both levels
+   * - equivalence
+     - sign-off ``equiv`` and ``rtl`` pass at both levels, with ``scan_en``
+       = 0; in ``rtl``, 151 of 11,984 compare points of the partition and
+       20 of 11,188 of the top rest on random cycles, not on proof
+   * - layouts and views
+     - routed and filled at both levels; the filled GDS, DEF and SPEF, the
+       top's abstract, timing views and the chip's SDC are written and read
+       back by ``make views`` (``doc/integration.rst``)
+   * - not checked
+     - sign-off's timing, clock and power checks do not see the fill, and
+       the own check's flat sessions stand in for its timing; the SRAMs'
+       insides are kit black boxes; the top's sign-off timing uses the
+       partition's Liberty views, written without fill, and flat timing is
+       the own check's
+   * - known weaknesses
+     - listed in ``doc/verification.rst``; the mutants that survive change
+       nothing that a port sequence can show (``runs/mutants.rst``); fill
+       and its timing are in ``runs/fill.rst``; the worst paths of release
+       1.2 (unchanged in 1.3) are in ``runs/paths_release_1_2.rst``, the
+       paths through the fix in ``runs/eco.rst``, those of release 1.1
+       in ``runs/paths_release_1_1.rst`` and, for release 1.0 with what
+       each would need to gain 0.2 ns, in ``runs/paths.rst``
+
 Release 1.2
 -----------
+
+Change
+~~~~~~
+
+Release 1.2 is commit ``fca9ff6``. It fixes review finding Q3 (design
+review, Release 1.1): in releases 1.0 and 1.1 a posted write whose address
+phase falls in the 40 to 60 ns between the core reset state leaving for the
+``hclk`` side and ``rst_n`` reaching the core registers is answered OKAY and
+lost. In release 1.2 the reset nets follow ``rst_n`` by 15 ``clk`` cycles,
+so that ``STATUS`` bit 0 and the ERROR answers start before the core
+resets, and a table write answered OKAY is held through a core reset and
+carried out once the core leaves it (specification, Release 1.2 change;
+interface reference, Resets). The fix is ``eco/reset_hold.patch``, which
+make applies to a copy of release 1.1's sources after
+``eco/queue_level.patch`` and ``eco/reset_window.patch``, and a second
+ECO on release 1.1's routed top, which ``make`` rebuilds from committed
+files along the chain 1.0, 1.1, 1.2 (``runs/eco.rst``, Release 1.2 fix on
+the routed top). The partition is release 1.0's, untouched.
+
+Where each release's sources are: ``rtl/``, ``model/``, ``tb/`` and
+``constraints/`` hold release 1.0, frozen. Release 1.1's are those with
+``eco/queue_level.patch`` applied, and release 1.2's are release 1.1's with
+``eco/reset_window.patch`` (the bench run that shows the fault) and
+``eco/reset_hold.patch`` (the fix) applied. ``make release-sources
+RELEASE=1.2`` writes the sources of a named release (1.0, 1.1 or 1.2) to
+``build/release_sources/1.2/`` for a chip integrator to read.
+
+The bench run ``reset_window`` applies each reset alone and both together
+at their minimum lengths across table writes, a register write and a
+crossing read between clocks, and judges every case against the reset
+table. On release 1.1's sources (``make bench-window-1.1``, run B1 on
+commit ``8ace000``) it fails as Q3 says: 69 of 588 ``rst_n`` cases and 3
+of 168 ``hresetn`` cases, BENCH FAIL with 117 errors; that failure stays
+in as a listed miss of release 1.1 (``doc/verification.rst``). On release
+1.2's sources it passes in Verilator (sign-off ``bench``, C4) and in the
+four-state simulator (run P1): 768, 168 and 90 cases, none failed.
+
+Against release 1.1
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1 (C3)
+     - Release 1.2 (C4)
+   * - core reset after ``rst_n`` falls and after it rises
+     - 5 and 5 ``clk`` cycles
+     - 15 and 15 ``clk`` cycles; first crossing access 16 cycles after
+       the core leaves reset
+   * - a table write answered OKAY across a core reset
+     - may be lost (Q3)
+     - carried out; ``STATUS`` bit 1 reads 1 while it waits
+   * - registers added by the ECO (``clk``, ``hclk``)
+     - 7, 0
+     - 14, 1
+   * - cells added, removed, resized, moved (``frozen``)
+     - 884, 422, 0, 0
+     - 682, 263, 0, 0
+   * - nets rerouted (``frozen``)
+     - 4322
+     - 17545 (the ECO's router was run on every signal net;
+       ``runs/eco.rst``)
+   * - scan chains 18 and 19 (``check-scan``)
+     - 1011 and 199 flip-flops
+     - 1025 and 200 flip-flops
+   * - top setup and hold slack, slow and fast (sign-off ``slack``)
+     - setup +0.039 ns slow; hold +0.143 ns fast
+     - setup +0.104 ns slow; hold +0.139 ns fast
+   * - abstract ``riverbed_cpc.lef``
+     - antenna values of 49 pins differ from release 1.0's
+     - antenna values of 648 pins differ from release 1.1's; pin shapes,
+       layers and obstructions unchanged
+   * - ports, pins, pin order, outline, placement of released cells
+     - unchanged, but for 422 removed cells
+     - unchanged, but for 263 removed cells
+
+The worst setup path of the top is still the ``hresetn`` input to the
+host-reset synchronizer, a ``set_max_delay`` bound; it gained 0.065 ns
+when every net was routed again (``runs/eco.rst``). The worst hold at
+fast, +0.139 ns, is a scan path inside the combiner
+(``u_combiner.cal_set[411]`` to the scan input of
+``u_combiner.phase_input[38]``), which the fix did not touch but whose
+wires were routed again.
+
+Targets
+~~~~~~~
+
+Every figure is from run C4 on commit ``fca9ff6`` unless the row names
+another run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Release 1.2 (C4)
+     - Measured by
+   * - core clock, slow 1.08 V 125 C, per level, ``func`` and ``shift``,
+       slow and fast, 5% OCV
+     - ``clk`` 8.47 ns, ``hclk`` 20 ns, shift 40 ns; 0.25 ns setup and
+       0.05 ns hold uncertainty
+     - met; partition setup +0.937 ns, hold +0.111 ns; top setup
+       +0.104 ns, hold +0.139 ns
+     - sign-off ``slack``
+   * - the same, flat across both levels
+     - as above
+     - met; ``func`` setup +0.249 ns slow, hold +0.049 ns fast; ``shift``
+       setup +0.249 ns slow, hold +0.049 ns fast
+     - ``check-flat-timing``, ``check-fill-timing``
+   * - outline
+     - die at most 1,278,000 um2 (partition) and 6,617,000 um2 (top)
+     - 1,277,885 um2 (1076.64 x 1186.92 um) and 6,616,754 um2
+       (4376.16 x 1512.00 um)
+     - sign-off ``goals``
+   * - partition utilization
+     - 53%
+     - 52.7%
+     - ``check-utilization``
+   * - channels between partitions
+     - at most 30 um
+     - 19.68 to 20.16 um
+     - ``check-utilization``
+   * - clock insertion, every register and SRAM clock pin
+     - at most 5.1 ns
+     - 4.328 ns slow, 1.781 ns fast
+     - ``check-clock-tree``, ``doc/latency.rst``
+   * - clock skew, flat
+     - at most 0.7 ns
+     - 0.342 ns slow, 0.107 ns fast
+     - ``check-clock-tree``
+   * - clock edge at register clock pins, typical corner
+     - at most 150 ps
+     - 64.7 ps worst
+     - sign-off ``clocks``
+   * - hold cells per level
+     - under 10% of cell area
+     - 1.27% partition, 3.73% top
+     - ``check-hold-cells``
+   * - static IR drop per rail, both levels added, workload activity, worst
+       corner
+     - 3% (2.0% partition, 1.0% top)
+     - VDD 0.220% partition (fast) + 0.680% top (slow) = 0.899%, VSS
+       0.106% + 0.223% = 0.329%; sign-off ``ir`` passes at both levels
+     - ``check-ir-drop``; sign-off ``ir`` at each level
+   * - power on the workload, typical corner
+     - none
+     - 9.19 mW a partition, 60.69 mW the block
+     - sign-off ``power``
+   * - symbol completion
+     - at most 800 cycles
+     - 572 cycles
+     - bench ``workload``, ``bench_symbol_cycles``
+   * - cells per partition and at the top
+     - 34,000 and 24,000 ceilings, 17,000 and 12,000 estimates
+     - 18,352 and 12,335 synthesized; 21,896 and 22,784 placed
+     - sign-off ``size`` and ``placement``; ``runs/synthesis.rst``
+   * - mutants, all and control logic
+     - 26 of 30 and 14 of 20
+     - partition 29 and 18, top 30 and 20
+     - sign-off ``mutants``
+   * - scan chains
+     - every chain shifts
+     - 4 partition chains and 20 top chains, every flip-flop traced
+       (3232 at the top)
+     - ``check-scan``
+   * - control outputs after reset, four-state
+     - known in every cycle after both resets
+     - 400 ``clk`` and 400 ``hclk`` cycles, every control output known
+     - ``check-reset-state``
+   * - every write answered OKAY carried out across a reset, every transfer
+       made while the logic behind the slave is in reset answered ERROR
+     - required
+     - met: ``reset_window`` passes, 768 ``rst_n``, 168 ``hresetn`` and 90
+       combined cases
+     - bench ``reset_window``; ``make bench-1.3``
+   * - density of every layer, each level and the assembled block,
+       globally and in every 800 um window
+     - the kit's density rules: 35% to 60% on Metal1 to Metal5, 25% to
+       70% on TopMetal1 and TopMetal2, 35% to 55% on Activ, 15% on
+       GatPoly, and 25% to 75% (Activ 65%) in each window
+     - not met: Metal2 11.29%, Activ 30.65% on the block; not checked by
+       sign-off
+     - sign-off ``drc`` with density; ``doc/metal_density.rst``
+
+Runs
+~~~~
 
 Release 1.2 is signed off by one ``make signoff`` run from a fresh clone of
 commit ``fca9ff6`` with an empty build folder (C4), followed by ``make
@@ -168,7 +486,9 @@ release`` on the same build (R4). Both ran with 8 layout threads and
 ``lock`` is not applicable in C4 and R4. A first clean-clone attempt, on
 commit ``8ace000``, was stopped once its layouts and views were built,
 since ``runs/signoff.csv`` had no rows of the fixed top for the ``record``
-check; its build served run S5 (``runs/eco.rst``), which wrote them.
+check; its build served run S5 (``runs/eco.rst``), which wrote them. C4
+took 6719 s (112 minutes). The commits after ``fca9ff6`` change only
+documents, run records and the tables and pictures that C4 generated.
 
 .. list-table::
    :header-rows: 1
@@ -325,12 +645,74 @@ ECO tops, release 1.2's among them.
 Release 1.1
 -----------
 
+Change
+~~~~~~
+
+Release 1.1 is commit ``1baf92e``. It adds the register ``QUEUE_LEVEL`` at
+0x003C (the report backlog and its highest level, interface reference,
+Queue level) as a scripted ECO on release 1.0's routed top; nothing else
+changes for the chip (``doc/integration.rst``, Release 1.1 against release
+1.0). ``make signoff`` rebuilds release 1.0's partition and top from
+their unchanged sources and flow, applies ``eco/queue_level.patch`` to a
+copy of the sources, and runs the change stages (``runs/eco.rst``) before
+sign-off of ``antenna_quad`` and of the changed top,
+``signoff/riverbed_cpc_eco.toml``, whose frozen table holds ports, pins,
+pin order, outline, placement and the clock tree of release 1.0.
+
+Against release 1.0
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, sign-off of the top unless named
+     - Release 1.0 (C2)
+     - Release 1.1 (C3)
+   * - cells added, removed, resized, moved (``frozen``)
+     -
+     - 884, 422, 0, 0
+   * - nets rerouted (``frozen``)
+     -
+     - 4322
+   * - ports, pins, pin order, outline, placement, clock tree (``frozen``)
+     -
+     - unchanged, but for the 422 removed cells and the 7 new clock sinks
+   * - synthesized cells at the top (``size``)
+     - 12,233
+     - 12,333
+   * - exceptions, excepted endpoints (``exceptions``)
+     - 26, 1178
+     - 26, 1206
+   * - scan chain 18 (``check-scan``)
+     - 1004 flip-flops
+     - 1011 flip-flops
+
+The worst setup slack of the top fell from +0.117 ns to +0.039 ns. The
+worst path is now the ``hresetn`` input to the host-reset synchronizer
+(a ``set_max_delay`` bound, +0.194 ns in release 1.0): the net from the
+port's inverter to the synchronizer, which the change did not touch, was
+routed again around the new wires, and its load rose from 287.7 to
+311.5 fF. Flat over both levels, the worst setup rose from +0.230 ns to
++0.280 ns and the worst hold from +0.045 ns to +0.060 ns: release 1.0's
+worst setup path (``u_config_engine.cfg_wdata[5]`` to partition 0) is
+now +0.374 ns, its nets routed again, and the worst is the same
+``hresetn`` bound; the worst hold is still the output port
+``scan_out[17]``. No released cell was moved or resized. The paths
+through the new logic are in ``runs/eco.rst``.
+
+Runs
+~~~~
+
 Release 1.1 is signed off by one ``make signoff`` run from a fresh clone of
 commit ``1baf92e`` with an empty build folder (C3), followed by ``make
 release`` on the same build (R3). Both ran with 8 layout threads and
 ``signoff run -j 8``. The clone lies where no sign-off lock is beside it,
 so ``lock`` is not applicable in C3 and R3; ``signoff lock`` run in the
-working tree on the same locked files prints ``LOCK PASS``.
+working tree on the same locked files prints ``LOCK PASS``. C3 took 4537 s
+(76 minutes). The commits after ``1baf92e`` change only documents, run
+records, the tables that C3 generated and a report of the paths through the
+change (``make change-paths``), none of which changes what ``make signoff``
+builds or judges.
 
 .. list-table::
    :header-rows: 1
@@ -421,7 +803,11 @@ Release 1.0 is signed off by one ``make signoff`` run from a fresh clone
 with an empty build folder (C2), followed by ``make release`` on the same
 build (R2), both on commit ``687e51e``. The same two steps on commit
 ``369a606`` (C1 and R1) came first, to find any step that differed from the
-whole runs W9 and W12 in a working build folder. None did.
+whole runs W9 and W12 in a working build folder. None did. Release 1.0
+stays buildable from ``687e51e``. C2 built both levels from synthesis to GDS
+and their views, ran the sign-off command on ``antenna_quad`` and then on
+``riverbed_cpc``, every own check and the generated tables in 3290 s (55
+minutes). The working-build runs before it are in ``runs/signoff.rst``.
 
 .. list-table::
    :header-rows: 1
