@@ -1321,6 +1321,340 @@ filled one. The thinnest margins before fill are the top's ``hresetn``
 bound (+0.104 ns), flat hold (+0.049 ns) and the configuration broadcast
 into the partitions.
 
+Release 1.4 change
+~~~~~~~~~~~~~~~~~~
+
+Release 1.4 lowers the workload's power by at least 20%, from 60.69 mW to
+at most 48.5 mW for the block at the typical corner, with every other target
+held. Most of release 1.3's power is clock power that the function does not
+need: a flip-flop on the ungated ``clk`` costs about 4.9 uW whether or not
+it loads, and the buffers that feed it cost about as much again. Release 1.4
+therefore adds clock gates in the RTL in front of registers that hold for
+most cycles, and both levels are implemented again through the whole flow.
+No port, pin or outline changes, so the abstract that the chip holds stays
+release 1.3's. The pin placer follows the netlist, so each level's
+floorplan takes every pin from release 1.0's floorplan DEF instead
+(``flow/common/pins.tcl``).
+
+Where the power goes
+^^^^^^^^^^^^^^^^^^^^
+
+The figures are sign-off's ``power`` check on the workload run
+(``+test=workload +seed=1``, 44,725 ``clk`` cycles), whose activity comes
+from the routed netlists. Each partition counts with its own run. The
+groups come from the check's instance table, with each flip-flop put behind
+a gate or on the free clock by tracing its clock pin back through the tree
+(``scripts/power_table.py``). The commands and the full tables are in the
+power record (``runs/power.rst``).
+
+.. list-table:: Release 1.3 power by level and group (mW)
+   :header-rows: 1
+
+   * - Group
+     - One ``antenna_quad``
+     - Top's own logic
+   * - Flip-flops on the free ``clk``
+     - 2.56 (527)
+     - 4.38 (901, in the configuration engine, report queue, symbol
+       sequencer and combiner)
+   * - Flip-flops behind a gate
+     - 2.92 (3,236 behind the window gate, open 13% of cycles)
+     - 5.80 (771 snapshot flip-flops at 5.00, 1,156 behind the window gate
+       at 0.80)
+   * - Clock buffers
+     - 2.55 (789)
+     - 5.65
+   * - Other logic and hold cells
+     - 0.77
+     - 7.00, mostly the snapshot bus repeaters
+   * - SRAMs
+     - 0.39
+     - 0.16
+   * - Level
+     - 9.19
+     - 23.93
+
+The block's 60.69 mW is four partitions at 36.75 mW and the top at 23.93
+mW. The SRAMs are enabled only on access and cost under 1%. The snapshot
+bus's activity is the function's, since its data is random and valid in 53%
+of cycles, and stays.
+
+Power goals
+^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Release 1.3
+     - Goal
+     - Source of the saving
+   * - ``antenna_quad``
+     - 9.19 mW
+     - at most 7.0 mW
+     - gates on 481 of the 527 free flip-flops and on 1,612 of the window's
+       3,236, and the buffers below them
+   * - top's own logic
+     - 23.93 mW
+     - at most 20.5 mW, the rest of the block's goal
+     - gates on the configuration engine, report queue, combiner and
+       cross-aiding shadow, and on the window's combiner registers
+   * - block
+     - 60.69 mW
+     - at most 48.5 mW (4 x 7.0 + 20.5)
+     -
+
+Each partition's sign-off configuration holds its goal on ``power_mw``, and
+the top's holds the block's, which counts each partition at its own run.
+
+Clock gates
+^^^^^^^^^^^
+
+Every gate is a ``clock_gate`` instance (``sg13g2_slgcp_1``) with its test
+enable on ``test_mode``, one for each group of registers that share a load
+condition. A gate's enable is the group's existing load condition, so every
+register holds exactly the value of release 1.3 at every edge and keeps its
+name. Registers that load every cycle from a value that rarely changes (the
+gain ports, the sample port, the configuration engine's write data) have an
+enable of "next value differs from the stored one", which is also held open
+while the reset is asserted, so that no register starts from an unknown
+value. Groups have at least 8 flip-flops as a rule, because a gate costs
+about as much as one or two flip-flops. Every register stays a scan
+register, and in scan shift ``test_mode`` holds every gate open, so the
+chains shift through the gated groups as through the others.
+
+The duty is the share of ``clk`` edges with the enable high on the workload
+run.
+
+.. list-table:: Gates of ``antenna_quad``
+   :header-rows: 1
+
+   * - Gate
+     - Clock
+     - Registers
+     - Enable
+     - Duty
+   * - ``u_config.u_gain_gate``
+     - ``clk``
+     - 32 (``kp``, ``ki``)
+     - gain ports differ from the registers, or reset
+     - 0.08%
+   * - ``u_config.u_request_gate``
+     - ``clk``
+     - 73 (request fields)
+     - ``cfg_req`` (port)
+     - 0.58%
+   * - ``u_config.u_read_gate``
+     - ``clk``
+     - 64 (``cfg_rdata``)
+     - ``returned`` (register)
+     - 0.58%
+   * - ``u_sequencer.u_gate``
+     - ``clk``
+     - 47 (window registers)
+     - start, running, or the spectrum index away from its idle value
+     - 12.4%
+   * - ``u_spectrum.u_sample_gate``, ``u_data_gate``, ``u_address_gate``,
+       ``u_index_gate``
+     - ``clk``
+     - 32, 32, 18, 9 (sample, write data, bank addresses, write index)
+     - next value differs, or reset; the index on a write
+     - 11 to 16%
+   * - ``u_spectrum.banks[b].u_capture_gate``
+     - ``clk``
+     - 32 each (``captured``)
+     - a read of bank b on the previous edge, or reset
+     - 5.8%
+   * - ``u_predictor.u_gap_gate``, ``u_prefetch_gate``
+     - ``clk``
+     - 8, 64 (gap, prefetch)
+     - gap port differs or start; a loop-state read on the previous edge
+     - 0.08%, 5.8%
+   * - ``u_filter.u_sum_gate``, ``u_term_gate``
+     - ``clk``
+     - 18, 20 (aiding sum and term)
+     - ``error_valid`` (register), ``aid_in_valid`` (port)
+     - 5.7%, 1.4%
+   * - ``u_filter.u_row_gate``
+     - window
+     - 1,280 (carried state)
+     - ``row_shift`` (register)
+     - 1.5%
+   * - ``u_predictor.slot[a].u_predict_gate``
+     - window
+     - 64 each (predicted rows)
+     - ``predict_load`` for antenna a
+     - 1.5%
+   * - ``u_align.u_hold_gate``, ``u_correlator.u_sum_gate``
+     - window
+     - 38, 38
+     - ``align_hold``, ``correlate`` (registers)
+     - 3.1%, 6.2%
+
+A capture register loads an SRAM's read data. It is gated on a read on the
+previous edge, which is exact because the macro's output changes only on a
+read edge, as its datasheet and the kit's model give; three new flags
+(``read_landed``) carry the read to the gate. Left on the free clock are the
+17 phase output registers, whose exact enable would be a long adder and
+compare, and the port and state flags that load every cycle.
+
+.. list-table:: Gates of the top
+   :header-rows: 1
+
+   * - Gate
+     - Clock
+     - Registers
+     - Enable
+     - Duty
+   * - ``u_config_engine.u_request_gate``
+     - ``clk``
+     - 192 (gains, enables, table fields, address and write data)
+     - idle with a request (state register and the crossing's request)
+     - 3.1%
+   * - ``u_config_engine.u_shadow_gate``, ``u_read_data_gate``
+     - ``clk``
+     - 44, 64
+     - ``start``; a request or a table acknowledge
+     - 0.02%, 6.0%
+   * - ``u_report_queue`` pointer, drops, write data, capture, output and
+       spare gates
+     - ``clk``
+     - 27, 16, 64, 64, 64, 64
+     - each group's load condition (write, read, pop, drop, read done)
+     - 0 to 11.5%
+   * - ``u_combiner`` load, write data and capture gates
+     - ``clk``
+     - 9, 32, 32
+     - a start or load, write data differs or reset, a calibration read
+     - 3 to 6.4%
+   * - ``u_cross_aiding.u_shadow_gate``
+     - ``clk``
+     - 64 (track enables)
+     - ``start``
+     - 0.02%
+   * - ``u_combiner`` entry (32), term, beat (4) and report gates
+     - window
+     - 512 in 16-bit entries, 26, 64 to 91 each, 256
+     - a fill of that entry; a term strobe; a phase for that beat; a report
+     - 0.2 to 1.4%
+
+No payload that crosses from ``hclk`` reaches a ``clk`` gate's enable, since
+a crossing's payload is constrained only to its capture registers. Two
+groups were tried and left out. The symbol sequencer's three gates (160
+registers, about 0.76 mW) made the sign-off simulator's bench fail with
+any other gate of the top (report words wrong in 9 of 12 runs), while the
+four-state simulator's register traces equalled release 1.3's at every
+step. The simulator orders the processes of two gated clocks of one edge
+as it likes, and the sequencer's start and count registers feed gated
+registers in the same cycle. The host-clock gates (175 registers, about
+0.34 mW) deepened the ``hclk`` tree and cost the ``hresetn`` bound 0.08 ns,
+its thinnest margin.
+
+Enable timing
+^^^^^^^^^^^^^
+
+The gate's latch holds the enable while ``clk`` is high, so the enable must
+settle before the rising edge at the gate's own clock pin, which comes
+earlier than its registers' by the tree below it. An enable launched by a
+register at the registers' arrival has the period less that difference,
+less setup and uncertainty: about 7 ns at a leaf gate. An enable from a
+partition port starts 5.0 ns into the cycle by the port budget, so it has
+about 2 ns less the difference. Sign-off times every gate's enable, with
+gated clock checks, in both modes at both corners, and the layout flow's
+repair treats the gate pins as endpoints. On the routed partition
+(``scripts/gate_report.tcl``, slow corner) the worst enable slack is
++0.98 ns, at the gain gate, whose enable compares the ``cfg_kp`` and
+``cfg_ki`` ports with the registers.
+
+Clock tree
+^^^^^^^^^^
+
+The tree builder takes each gate as a sink of the tree above it and
+builds a tree of its own below it, with the buffers and leaf size of
+release 1.3 (``sg13g2_buf_4`` to ``sg13g2_buf_16``, leaves of at most 8
+sinks), and balances every register and SRAM clock pin to one insertion.
+The placer puts each gate beside its registers, so the extra stage is
+taken from the tree above the gate rather than added to the insertion.
+
+.. list-table:: Gates in the routed partition, slow corner
+   :header-rows: 1
+
+   * - Gate
+     - Clock pin (ns)
+     - Its registers (ns)
+     - Buffer levels below
+   * - window gate ``u_gate``
+     - 0.50
+     - 2.41 to 2.54, and the second-level gates at 1.41 to 1.98
+     - 15
+   * - second level, ``u_filter.u_row_gate`` (1,280 registers)
+     - 1.41
+     - 2.49 to 2.54
+     - 6
+   * - second level, predicted rows (64 registers each)
+     - 1.62
+     - 2.49 to 2.55
+     - 5
+   * - leaf gates on ``clk`` (8 to 73 registers)
+     - 1.70 to 2.15
+     - 2.46 to 2.53
+     - 1 to 4
+
+The partition's insertion is 2.5 ns at the slow corner (release 1.3: 2.2
+ns) and its registers lie within 0.06 ns of each other in the tree
+builder's own estimate. The top balances the partition pins by the
+insertion in the partition's timing view, so the flat insertion grows by
+the same 0.3 ns, to about 4.4 ns against 5.1 ns, and the flat skew bound
+of 0.7 ns is held as in release 1.3, by the balance at the partition pins.
+The gated partition's tree has 1,118 buffers against 789: a gated group
+needs leaves of its own, and groups small enough for one leaf buffer take
+a level more.
+
+Power recovery
+^^^^^^^^^^^^^^
+
+After the routed repair, a scripted stage (``flow/<level>/power.tcl``,
+``5_4_power``) extracts both corners, sizes down cells on paths whose
+setup slack at the slow corner is above 0.3 ns, and routes only the nets
+of resized cells again; the clock tree and hold cells stay. Combinational
+logic is 0.77 mW of a partition and the repeaters most of the top's
+7.0 mW, so the stage is worth a few percent of the level at most.
+
+Calibration SRAM corner
+^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 1.2's ECO found the tracks full near the calibration SRAM's top
+right corner (x 2920 to 3110, y 70 to 230 um) and routed every signal net
+again. The global route of each top is mapped there from its congestion
+report (``scripts/congestion_map.py``), counting the gcell edges whose
+demand exceeds the capacity left by the layer adjustments.
+
+.. list-table:: Global-route demand over the adjusted capacity (tracks)
+   :header-rows: 1
+
+   * - Top
+     - Corner window
+     - Band above the SRAM (x 2600 to 3100, y 120 to 300 um)
+     - Whole top
+   * - release 1.0 (the start of releases 1.1 to 1.3)
+     - 871
+     - 2,747
+     - 3,686
+   * - release 1.4 trial
+     - 472
+     - 1,194
+     - 3,884
+
+The hot spot is still there at half its size. Nearly all of it is
+horizontal demand on Metal3 and Metal5 in the 179 um band between the
+SRAM's pin edge and the partitions: the combiner sits there beside the
+calibration SRAM, and its report words run west along the strip to the
+report queue's SRAM west of the centre. Every real track is free (the
+router reports the excess against the adjusted capacity only), and the
+full route closes without a violation. The fix at the cause is a
+floorplan that puts the report queue beside the combiner; it is not part
+of release 1.4.
+
 Outline
 ~~~~~~~
 
