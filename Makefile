@@ -39,11 +39,12 @@ equivalence-placed: $(EQUIVALENCE_PLACED)
 # sign-off of the sources at both levels side by side, mutants and coverage included
 CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
 
-# release 1.0's two levels, release 1.1's changed top, release 1.2's fixed top, whose sources are
-# the patched copies, and release 1.3's filled levels
-CI_CONFIGS := $(LEVELS) riverbed_cpc_eco riverbed_cpc_fix antenna_quad_fill riverbed_cpc_fill
+# release 1.3's filled levels, whose sources are release 1.0's partition and release 1.2's top, and
+# release 1.4's, from the gated copy; the configurations of releases 1.0 to 1.2 are judged on the
+# same sources by release 1.3's
+CI_CONFIGS := antenna_quad_fill riverbed_cpc_fill antenna_quad_power riverbed_cpc_power
 
-signoff-ci: change-source fix-source
+signoff-ci: change-source fix-source power-source
 	mkdir -p $(BUILD)/signoff-ci
 	status=0; \
 	for config in $(CI_CONFIGS); do \
