@@ -671,3 +671,125 @@ one miss, which stays in as listed.
        the four-state simulator, and the six broken copies (Bench record
        of the corrected host-reset cut-off). Release 1.3's runs keep the
        old figure and fail as listed
+
+Release 1.4 change
+------------------
+
+The power plan (specification, Release 1.4 change) went, with the
+requirements and nothing else, to a reviewer who had no part in it. The
+reviewer worked through a configuration write in the cycle a window
+starts, a spectrum write group across a symbol boundary, a report-queue
+word written and read in one cycle, scan shift through a gated group, a
+reset of each domain with the gates closed, the deepest gated leaf against
+the shallowest snapshot flop, the enable budget and the power arithmetic.
+A spectrum write group across a symbol boundary and the enable budget
+(about 7 ns at a leaf gate, 2.2 ns from a partition port) gave no fault.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - A host write taken through the configuration engine's request gate
+       at the edge at which the window starts, so that the shadow gates
+       open on ``start``: the shadow must take the old gains. Two gated
+       clocks of one edge feed each other here, and the sign-off simulator
+       orders such processes as it likes; with the symbol sequencer's gates
+       it gave wrong report words in 9 of 12 runs.
+     - serious
+     - The RTL follows the standard's scheduling, in which every gated
+       clock of an edge rises before any register of that edge updates;
+       the four-state simulator's register traces equal release 1.3's at
+       every step in all 12 runs. The symbol sequencer's gates are left out
+       of release 1.4, since the sign-off bench runs in the other
+       simulator. That simulator's order for the remaining gates is not
+       proved, only seen to pass; it stays a listed weakness.
+     - sign-off ``bench``, ``gatesim``, ``coverage`` and ``mutants`` at
+       both levels; the four-state runs
+   * - G2
+     - The partition's insertion grows by 0.3 ns, and the top balances its
+       registers to the partition pins, so the report and snapshot-bus
+       outputs lose that much, and the plan gave no flat skew, hold or
+       port figure.
+     - serious
+     - The flat timing, skew and insertion of release 1.4 are measured at
+       both corners in both modes and compared with release 1.3's in the
+       power record; the port budgets are regenerated.
+     - sign-off ``slack`` and ``clocks`` at both levels;
+       ``make check-flat-timing``, ``check-clock-tree``
+   * - G3
+     - The chip's timing view of the block would go stale, since port
+       arcs move with the insertion.
+     - minor
+     - The partition's and the top's Liberty views are written again, from
+       the filled parasitics of release 1.4. Only the LEF abstract is kept:
+       ports, pins, pin order and outline equal release 1.0's floorplans,
+       which releases 1.1 to 1.3 kept.
+     - sign-off ``frozen`` at both levels
+   * - G4
+     - The plan's text named the configuration engine's write data among
+       the "differs" enables, where a host payload would reach a gate's
+       latch.
+     - minor
+     - The text was wrong: that enable is the combiner's calibration write
+       data against the configuration engine's, both on ``clk``. No
+       ``clk`` gate's enable is fed by an ``hclk`` register.
+     - sign-off ``crossings`` at the top
+   * - G5
+     - The top's groups summed to 22.99 mW against 23.93, and the SRAMs are
+       2.8% of the block, not under 1%.
+     - minor
+     - The table gives every group (hold cells 0.81 mW were missing), and
+       the text says under 3%.
+     - ``scripts/power_table.py`` on each sign-off run
+   * - G6
+     - The power-recovery stage picks cells by slow-corner slack alone and
+       could leave setup, hold, slew or capacitance misses.
+     - minor
+     - The stage stops on any setup or hold miss at either corner of the
+       extracted database; sign-off judges the result with its derates.
+     - sign-off ``slack`` and ``electrical`` at both levels
+   * - G7
+     - The congestion note compared a trial with release 1.0 and did not
+       say where the demand outside the band went.
+     - minor
+     - The map is taken from the final global route of release 1.4 and
+       release 1.0's top, the start of releases 1.1 to 1.3; the excess
+       outside the band is the strip's own routing across the die.
+     - ``scripts/congestion_map.py``, routing record
+   * - G8
+     - The gap gate's enable ("gap port differs or start") is either
+       redundant or a change of behaviour.
+     - minor
+     - No fault: one gate serves ``gap``, which loads every cycle from the
+       port, and ``gap_step``, which loads at ``start``; the plan says so.
+     - sign-off ``bench``
+   * - G9
+     - Resets with the gates closed: each "or reset" term uses the level's
+       own synchronized reset, which is held for at least the reset's
+       minimum length with the clock running. The four-state simulator
+       takes a rise from 0 to X on a gated clock as an edge, so a gate with
+       an unknown enable would load where the netlist might not.
+     - note
+     - Reset lengths are those of the reset table. The optimism of the
+       four-state simulator is listed as a weakness.
+     - the four-state runs; sign-off ``gatesim`` from random starts
+   * - G10
+     - The capture gates rest on the SRAM's read data changing only after
+       a read, which only the kit's model shows.
+     - note
+     - Not changed: it is the macro's documented behaviour, and the bench
+       passes with the kit's model. No check of it of the project's own.
+     - sign-off ``bench`` and ``gatesim``
+   * - G11
+     - With the test enable on ``test_mode``, capture in test mode never
+       sees a gate's enable logic, so the enable cones are not covered by
+       scan test.
+     - note
+     - Not changed: the specification puts the test enable on
+       ``test_mode``, as every earlier gate has it. Listed as a weakness.
+     - none

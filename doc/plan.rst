@@ -1353,20 +1353,24 @@ power record (``runs/power.rst``).
    * - Group
      - One ``antenna_quad``
      - Top's own logic
-   * - Flip-flops on the free ``clk``
+   * - Flip-flops on the free clocks
      - 2.56 (527)
-     - 4.38 (901, in the configuration engine, report queue, symbol
-       sequencer and combiner)
+     - 5.23 (1,201: 901 in the configuration engine, report queue, symbol
+       sequencer and combiner at 4.38, the rest on ``hclk``, in the reset
+       pipe and in the aiding shadow)
    * - Flip-flops behind a gate
      - 2.92 (3,236 behind the window gate, open 13% of cycles)
-     - 5.80 (771 snapshot flip-flops at 5.00, 1,156 behind the window gate
-       at 0.80)
+     - 5.87 (2,031: 768 snapshot flip-flops at 4.98, 1,156 behind the
+       window gate at 0.80)
    * - Clock buffers
      - 2.55 (789)
-     - 5.65
-   * - Other logic and hold cells
-     - 0.77
-     - 7.00, mostly the snapshot bus repeaters
+     - 5.65 (1,027)
+   * - Hold cells
+     - 0.05
+     - 0.81
+   * - Other logic
+     - 0.72
+     - 6.19, mostly the snapshot bus repeaters
    * - SRAMs
      - 0.39
      - 0.16
@@ -1374,8 +1378,8 @@ power record (``runs/power.rst``).
      - 9.19
      - 23.93
 
-The block's 60.69 mW is four partitions at 36.75 mW and the top at 23.93
-mW. The SRAMs are enabled only on access and cost under 1%. The snapshot
+The block's 60.69 mW is four partitions at 36.76 mW and the top at 23.93
+mW. The SRAMs are enabled only on access and cost under 3%. The snapshot
 bus's activity is the function's, since its data is random and valid in 53%
 of cycles, and stays.
 
@@ -1415,7 +1419,7 @@ enable on ``test_mode``, one for each group of registers that share a load
 condition. A gate's enable is the group's existing load condition, so every
 register holds exactly the value of release 1.3 at every edge and keeps its
 name. Registers that load every cycle from a value that rarely changes (the
-gain ports, the sample port, the configuration engine's write data) have an
+partition's gain and sample ports, the combiner's calibration write data) have an
 enable of "next value differs from the stored one", which is also held open
 while the reset is asserted, so that no register starts from an unknown
 value. Groups have at least 8 flip-flops as a rule, because a gate costs
@@ -1468,7 +1472,8 @@ run.
    * - ``u_predictor.u_gap_gate``, ``u_prefetch_gate``
      - ``clk``
      - 8, 64 (gap, prefetch)
-     - gap port differs or start; a loop-state read on the previous edge
+     - gap port differs (``gap`` loads every cycle) or start (``gap_step``
+       loads at a start); a loop-state read on the previous edge
      - 0.08%, 5.8%
    * - ``u_filter.u_sum_gate``, ``u_term_gate``
      - ``clk``
