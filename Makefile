@@ -210,7 +210,7 @@ bench-all-pickup:
 # through the whole flow from a patched copy of release 1.3's sources, in a build folder of their
 # own, with a power-recovery stage after routing and each level's fill; the timing views of both
 # levels are written from their filled parasitics
-POWER_PATCHES := $(wildcard eco/reset_pickup.patch eco/power_gating.patch)
+POWER_PATCHES := $(wildcard eco/reset_pickup.patch eco/power_gating.patch eco/gate_checks.patch)
 POWER_SOURCE := $(BUILD)/eco/power_src
 POWER_BUILD := $(BUILD)/power
 POWER_LAYOUT := $(POWER_BUILD)/layout

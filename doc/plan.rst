@@ -1578,8 +1578,9 @@ The tree builder takes each gate as a sink of the tree above it and
 builds a tree of its own below it, with the buffers and leaf size of
 release 1.3 (``sg13g2_buf_4`` to ``sg13g2_buf_16``, leaves of at most 8
 sinks), and balances every register and SRAM clock pin to one insertion.
-The placer puts each gate beside its registers, so the extra stage is
-taken from the tree above the gate rather than added to the insertion.
+The placer puts each gate beside its registers, and the tree builder
+takes most of the gate's stage from the tree above it; the partition's
+insertion still grows by about 0.4 ns.
 
 .. list-table:: Gates in the routed partition, slow corner
    :header-rows: 1
@@ -1589,31 +1590,33 @@ taken from the tree above the gate rather than added to the insertion.
      - Its registers (ns)
      - Buffer levels below
    * - window gate ``u_gate``
-     - 0.50
-     - 2.41 to 2.54, and the second-level gates at 1.41 to 1.98
-     - 15
+     - 0.65
+     - 2.52 to 2.61, and the second-level gates at 1.41 to 2.06
+     - 12
    * - second level, ``u_filter.u_row_gate`` (1,280 registers)
      - 1.41
-     - 2.49 to 2.54
-     - 6
+     - 2.56 to 2.59
+     - 7
    * - second level, predicted rows (64 registers each)
-     - 1.62
-     - 2.49 to 2.55
-     - 5
+     - 1.68 to 1.79
+     - 2.56 to 2.60
+     - 4 to 5
    * - leaf gates on ``clk`` (8 to 73 registers)
-     - 1.70 to 2.15
-     - 2.46 to 2.53
+     - 1.84 to 2.14
+     - 2.54 to 2.64
      - 1 to 4
 
-The partition's insertion is 2.5 ns at the slow corner (release 1.3: 2.2
-ns) and its registers lie within 0.06 ns of each other in the tree
-builder's own estimate. The top balances the partition pins by the
-insertion in the partition's timing view, so the flat insertion grows by
-the same 0.3 ns, to about 4.4 ns against 5.1 ns, and the flat skew bound
-of 0.7 ns is held as in release 1.3, by the balance at the partition pins.
-The gated partition's tree has 1,118 buffers against 789: a gated group
-needs leaves of its own, and groups small enough for one leaf buffer take
-a level more.
+At the top the 55 gates' clock pins lie at 1.76 to 4.32 ns and their
+registers at 4.72 to 4.95 ns, and the worst enable slack is +0.25 ns, at
+the report queue's write-data gate.
+
+The partition's insertion is about 2.6 ns at the slow corner (release 1.3:
+2.2 ns). The top balances the partition pins by the insertion in the
+partition's timing view, so the flat insertion grows by about the same, and
+the flat skew bound of 0.7 ns is held as in release 1.3, by the balance at
+the partition pins; the release's figures are in the power record.
+The gated partition's tree has 1,116 buffers against 789, since a gated
+group needs leaves of its own, but most of them lie below a gate.
 
 Power recovery
 ^^^^^^^^^^^^^^
@@ -1630,9 +1633,10 @@ Calibration SRAM corner
 
 Release 1.2's ECO found the tracks full near the calibration SRAM's top
 right corner (x 2920 to 3110, y 70 to 230 um) and routed every signal net
-again. The global route of each top is mapped there from its congestion
-report (``scripts/congestion_map.py``), counting the gcell edges whose
-demand exceeds the capacity left by the layer adjustments.
+again. The global route of each top is mapped from its congestion report
+(``scripts/congestion_map.py``), which lists every gcell edge whose demand
+exceeds the capacity left by the layer adjustments; the table sums the
+excess in tracks.
 
 .. list-table:: Global-route demand over the adjusted capacity (tracks)
    :header-rows: 1
@@ -1641,24 +1645,24 @@ demand exceeds the capacity left by the layer adjustments.
      - Corner window
      - Band above the SRAM (x 2600 to 3100, y 120 to 300 um)
      - Whole top
-   * - release 1.0 (the start of releases 1.1 to 1.3)
+   * - release 1.0, the start of releases 1.1 to 1.3
      - 871
      - 2,747
      - 3,686
-   * - release 1.4 trial
-     - 472
-     - 1,194
-     - 3,884
+   * - release 1.4
+     - 436
+     - 1,631
+     - 3,499
 
-The hot spot is still there at half its size. Nearly all of it is
-horizontal demand on Metal3 and Metal5 in the 179 um band between the
-SRAM's pin edge and the partitions: the combiner sits there beside the
-calibration SRAM, and its report words run west along the strip to the
-report queue's SRAM west of the centre. Every real track is free (the
-router reports the excess against the adjusted capacity only), and the
-full route closes without a violation. The fix at the cause is a
-floorplan that puts the report queue beside the combiner; it is not part
-of release 1.4.
+The hot spot is still there, about half as large. The map shows it as one
+of two bands, each over the pin edge of a south-edge SRAM (the calibration
+SRAM and the report queue's), where the placer gathers the SRAM's own
+logic, the combiner and the report queue, against the edge. Nearly all of
+the excess is horizontal, on Metal3 and Metal5, whose capacity the layer
+adjustments halve and cut by 15%. Every real track is free there, and the
+full route of release 1.4 closes with no violation. The fix at the cause is
+a placement density limit over the band above each SRAM's pin edge; it is
+not part of release 1.4.
 
 Outline
 ~~~~~~~
