@@ -25,6 +25,19 @@ antenna_quad_fill,setup_slack_ns,0.937186
 antenna_quad_fill,synth_cells,18352
 antenna_quad_fill,timed_endpoints,15706
 antenna_quad_fill,wire_length_um,886012
+antenna_quad_power,bench_symbol_cycles,572
+antenna_quad_power,cell_area_um2,422888
+antenna_quad_power,core_area_um2,1.25842e+06
+antenna_quad_power,die_area_um2,1.27789e+06
+antenna_quad_power,excepted_endpoints,0
+antenna_quad_power,exceptions,4
+antenna_quad_power,hold_slack_ns,0.115438
+antenna_quad_power,period_ns,8.47
+antenna_quad_power,power_mw,5.17868
+antenna_quad_power,setup_slack_ns,0.885001
+antenna_quad_power,synth_cells,18557
+antenna_quad_power,timed_endpoints,15766
+antenna_quad_power,wire_length_um,925597
 riverbed_cpc,bench_symbol_cycles,572
 riverbed_cpc,cell_area_um2,375287
 riverbed_cpc,core_area_um2,6.56923e+06
@@ -81,3 +94,17 @@ riverbed_cpc_fix,setup_slack_ns,0.104432
 riverbed_cpc_fix,synth_cells,12335
 riverbed_cpc_fix,timed_endpoints,16756
 riverbed_cpc_fix,wire_length_um,3.83135e+06
+riverbed_cpc_power,bench_symbol_cycles,572
+riverbed_cpc_power,cell_area_um2,384693
+riverbed_cpc_power,core_area_um2,6.56923e+06
+riverbed_cpc_power,die_area_um2,6.61675e+06
+riverbed_cpc_power,excepted_endpoints,1206
+riverbed_cpc_power,exceptions,26
+riverbed_cpc_power,hold_slack_ns,0.094223
+riverbed_cpc_power,max_delays_ns,38
+riverbed_cpc_power,period_ns,8.47
+riverbed_cpc_power,power_mw,39.0005
+riverbed_cpc_power,setup_slack_ns,0.201061
+riverbed_cpc_power,synth_cells,12215
+riverbed_cpc_power,timed_endpoints,16858
+riverbed_cpc_power,wire_length_um,3.79629e+06
