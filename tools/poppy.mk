@@ -3,6 +3,8 @@
 POPPY_DIR := $(BUILD)/bench/poppy
 # the testbench folder of the design under test; a patched copy names its own
 BENCH_INC ?= tb
+# further defines of the four-state runs
+POPPY_DEFINES ?=
 
 .PHONY: bench-four-state
 
@@ -19,7 +21,7 @@ bench-four-state: $(POPPY_DIR)/files.f
 		start=""; \
 		if [[ "$$args" == *rand+reset* ]]; then start="-initreg random:$$seed"; fi; \
 		status=0; \
-		poppy sim -f $(POPPY_DIR)/files.f -DFUNCTIONAL -I $(BENCH_INC) --timescale 1ns/1ps --cache $(POPPY_DIR)/cache \
+		poppy sim -f $(POPPY_DIR)/files.f -DFUNCTIONAL $(POPPY_DEFINES) -I $(BENCH_INC) --timescale 1ns/1ps --cache $(POPPY_DIR)/cache \
 			--top riverbed_tb --seed $$seed $$start $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1 || status=$$?; \
 		if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
 			echo "four-state: $$name passed"; \
@@ -107,3 +109,10 @@ bench-faults-pickup: pickup-source
 	$(MAKE) --no-print-directory cases-faults BENCH_DESIGN=designs/riverbed_cpc_pickup.json \
 		POPPY_DIR=$(BUILD)/bench_pickup/poppy FAULTS_SOURCE=$(PICKUP_SOURCE) FAULTS_DIR=$(BUILD)/bench_pickup/faults \
 		UNBROKEN_PLUSARGS= FAULTS_OWN_FIGURE=1
+
+# release 1.4's sources, every run with the clock-gate checks of its bench patch
+.PHONY: bench-four-state-power
+
+bench-four-state-power: power-source
+	$(MAKE) --no-print-directory bench-four-state BENCH_DESIGN=designs/riverbed_cpc_power.json \
+		BENCH_INC=$(POWER_SOURCE)/tb POPPY_DIR=$(BUILD)/bench_power/poppy POPPY_DEFINES=-DGATE_CHECKS
