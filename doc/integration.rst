@@ -10,19 +10,25 @@ integration needs beyond them.
 Views
 -----
 
-``make views`` writes the hand-off views under ``build/layout/`` from the
-committed sources. They are not kept in the repository. The views of
-release 1.3 are the filled GDS, DEF and parasitics under
-``build/layout/riverbed_cpc_fill/``, which the fill stage writes, with the
-abstract, timing views, netlist and constraints of release 1.2, which fill
-does not change. The filled GDS is read back against its DEF
-(``gds_readback.rpt`` in that folder, with the filled partition as its
-reference). The views of release 1.2 are those that ``make views`` wrote in the clean-checkout run
-C4 of commit ``fca9ff6`` (``runs/release.rst``), from the fixed top in
-``build/layout/riverbed_cpc_fix/``, where every check in the table below
-passed. Release 1.1's views were written in run C3 of commit ``1baf92e``
-under ``build/layout/riverbed_cpc_eco/``, and release 1.0's in run C2 of
-commit ``687e51e`` under ``build/layout/riverbed_cpc/``.
+``make views`` writes the hand-off views of release 1.3 and ``make
+power-views`` those of release 1.4 from the committed sources; neither is
+kept in the repository. The views of release 1.4 are the filled GDS, DEF
+and parasitics under ``build/power/layout/riverbed_cpc_fill/``, and the
+abstract, timing views, netlist and constraints under
+``build/power/layout/riverbed_cpc/``, with the same checks as in the table
+below. The timing views of release 1.4 are written from the filled
+parasitics, each corner in a session of its own, and the top's sign-off
+reads the partition's views written the same way. The filled GDS is
+written without dates, so two builds of one commit give the same bytes.
+The views of release 1.3 are the filled GDS, DEF and parasitics under
+``build/layout/riverbed_cpc_fill/``, with the abstract, timing views,
+netlist and constraints of release 1.2, which fill does not change. The
+views of release 1.2 are those that ``make views`` wrote in the
+clean-checkout run C4 of commit ``fca9ff6`` (``runs/release.rst``), from
+the fixed top in ``build/layout/riverbed_cpc_fix/``. Release 1.1's views
+were written in run C3 of commit ``1baf92e`` under
+``build/layout/riverbed_cpc_eco/``, and release 1.0's in run C2 of commit
+``687e51e`` under ``build/layout/riverbed_cpc/``.
 
 .. list-table::
    :header-rows: 1
@@ -65,6 +71,42 @@ with its reason.
 
 The partition's own views (GDS, LEF, Liberty, netlist, parasitics) lie
 under ``build/layout/antenna_quad/``. The chip does not need them.
+
+Release 1.4 against release 1.3
+-------------------------------
+
+Release 1.4 gates the clocks of registers that hold and is implemented
+again at both levels, so every cell, wire and net of the block is new. The
+abstract that the chip holds does not change: ports, pins, pin order and
+outline equal release 1.0's floorplans, which releases 1.1 to 1.3 kept
+(sign-off ``frozen`` at both levels). The LEF, the timing views, the
+netlist, the parasitics and the handed-over SDC are new files. The
+handed-over SDC now counts ``clk`` from ``u_combiner.phase_input[31]`` and
+``hclk`` from ``u_ahb_slave.pending_address[5]``, the registers nearest the
+mean arrival of the new trees; its constraints are release 1.3's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - What the chip sees
+     - Release 1.3
+     - Release 1.4
+   * - workload power, typical corner
+     - 60.69 mW
+     - 39.00 mW
+   * - clock insertion at the latest register or SRAM pin, slow and fast
+     - 4.328 and 1.781 ns
+     - 4.959 and 2.013 ns
+   * - flat setup slow and hold fast, on the filled parasitics
+     - +0.242 and +0.063 ns
+     - +0.205 and +0.031 ns
+   * - ``test_mode``
+     - holds the window and snapshot gates open
+     - holds every gate open; it must be high for scan shift, as before
+
+The clock now reaches the latest pin 0.63 ns later, so a chip that
+balances its own registers against the block's clock port must take the
+new timing views, not release 1.3's.
 
 Release 1.3 against release 1.2
 -------------------------------

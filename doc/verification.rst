@@ -275,6 +275,46 @@ the generated tables. The bench runs of release 1.3's patch ran in the
 working build (``runs/bench_1_3.rst``) and are not part of ``make
 signoff``.
 
+Release 1.4
+-----------
+
+Release 1.4 adds clock gates to the RTL and changes no function: every
+register holds release 1.3's value at every edge. Its sources are release
+1.3's copy with three patches (``build/eco/power_src``). The bench patch
+``eco/reset_pickup.patch`` corrects the host-reset cut-off of the reset
+table (finding H1) and adds eight cases at both ends of it, so
+``pickup`` and ``reset_cases`` pass (``runs/bench_pickup.rst``). The RTL
+patch ``eco/power_gating.patch`` holds the gates. The bench patch
+``eco/gate_checks.patch`` adds, under the define ``GATE_CHECKS``, clock-gate
+checks in each partition: each "next value differs" group holds the next
+value of the edge before, such a gate never opens when nothing changes, and
+the sequencer's gate never opens while its group is idle. They look into
+the RTL by name, so they run as an extra bench of both sign-off
+configurations and in ``make bench-four-state-power``, not on the
+netlists. They were written for two survivors of the mutant runs in the
+partition's enable logic, which each fails when planted by hand.
+
+The sign-off bench of both levels runs all twelve runs of release 1.3
+(release 1.2's ten, ``pickup`` and ``reset_cases``). Before the symbol
+sequencer's gates were left out, the gated RTL failed 9 of the 12 runs in
+Verilator with any other gate of the top, while the four-state simulator
+passed all 12 and its register traces equalled release 1.3's at every
+step. Each top unit's gates alone and every pair without the sequencer
+passed in Verilator (design review, G1).
+
+What release 1.4 ran
+--------------------
+
+The working-build run S7 (``runs/power.rst``) and the clean-checkout run
+C7 (``runs/release.rst``) ran every check of the sign-off command at both
+levels of release 1.4, with density and the extra rules, ``frozen``
+keeping ports, pins, pin order and outline against release 1.0's
+floorplans, the power goals and the extra bench. They then ran every own
+check and the generated tables on release 1.4's build. The proof of the
+gated netlists against release 1.3's RTL (``make equivalence-power``) was
+run on the partition and fails, as the power record says; the top's was
+not run.
+
 Known weaknesses
 ----------------
 
@@ -316,11 +356,24 @@ Known weaknesses
   a window between the two applications of a write (finding B5) cannot be
   reached from the ports, since no window can start that soon after a
   core reset.
-* Listed miss H1 (design review, Release 1.3 change): the ports place the
-  pickup of a held table write at 29 ``clk`` cycles after ``rst_n``
-  rises, where the reset table gives 30 to 32, so a host reset in that
-  one cycle leaves the write carried out. ``pickup`` and sections E1 and
-  E2 of ``reset_cases`` fail on it in both simulators and stay in.
+* Finding H1 (design review, Release 1.3 change) is corrected in the
+  specification for release 1.4; release 1.3's runs, which keep the old
+  figure, still fail ``pickup`` and sections E1 and E2 and stay in.
 * The bench cases of release 1.3 are not part of the sign-off bench of
   release 1.3, which runs release 1.2's ten runs; they run in
   ``make bench-1.3`` and ``make bench-four-state-1.3``.
+* Release 1.4's gates are seen to pass in Verilator, whose order for the
+  processes of two gated clocks of one edge is not the standard's; with
+  the symbol sequencer's gates it gave wrong results. A later gate can
+  meet the same fault in that simulator (design review, G1).
+* The four-state simulator takes a rise of a gated clock from 0 to X as
+  an edge, so a gate with an unknown enable loads there, where the netlist
+  might not (design review, G9).
+* The capture gates rest on an SRAM's read data changing only after a
+  read, which only the kit's model shows (design review, G10). With the
+  test enable on ``test_mode``, scan capture never exercises a gate's
+  enable logic (G11).
+* The top's mutant run leaves a survivor in the partition's prefetch gate
+  (``!reset_n`` inverted in its enable): the gate then opens in every cycle
+  out of reset, which the function does not show. The clock-gate checks do
+  not cover the prefetch gate or any top gate.
