@@ -1664,6 +1664,15 @@ full route of release 1.4 closes with no violation. The fix at the cause is
 a placement density limit over the band above each SRAM's pin edge; it is
 not part of release 1.4.
 
+.. figure:: riverbed_cpc_congestion.png
+
+   Release 1.4's top, x 900 to 3300 um and y 0 to 310 um: gcells over the
+   adjusted capacity (darker for more tracks), the two south-edge SRAMs in
+   blue and the corner window in black. Drawn by
+   ``scripts/congestion_map.py`` from ``5_1_grt.congestion.rpt`` of
+   ``build/power/layout/riverbed_cpc`` with ``--area 900 0 3300 310
+   --scale 0.5``.
+
 Outline
 ~~~~~~~
 
