@@ -312,8 +312,7 @@ keeping ports, pins, pin order and outline against release 1.0's
 floorplans, the power goals and the extra bench. They then ran every own
 check and the generated tables on release 1.4's build. The proof of the
 gated netlists against release 1.3's RTL (``make equivalence-power``) was
-run on the partition and fails, as the power record says; the top's was
-not run.
+run at both levels and fails at both, as the power record says.
 
 Known weaknesses
 ----------------

@@ -240,7 +240,9 @@ because its window registers already hold their idle values between
 windows, and the three capture groups only because an SRAM's read data
 changes only after a read. Both are facts of the reachable states and of
 the macro, which a comparison of next states with the SRAMs at their pins
-does not see. The top's proof was not run. What stands in: the locked bench
+does not see. The top's proof ends NOT-EQUIVALENT at ``report_data[15]``,
+with the combiner's and the report queue's capture gates among the
+suspects, for the same reason. What stands in: the locked bench
 in Verilator and in the four-state simulator on the gated RTL (all 12
 runs), the four-state register traces of every register under ``dut``
 compared with release 1.3's at every step in all 12 runs (a scratch
