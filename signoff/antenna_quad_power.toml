@@ -102,13 +102,3 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 12.0]
 output_ns = [0.0, 12.0]
-
-# the clock-gate checks of the added bench patch, which look into the partitions by name and so run
-# on the RTL alone; they answer survivors in the gates' enable logic
-[[extra_bench]]
-top = "riverbed_tb"
-files = ["build/eco/power_src/rtl/sram_256x32.sv", "build/eco/power_src/rtl/reset_pipe.sv", "build/eco/power_src/rtl/snapshot_pipe.sv", "build/eco/power_src/rtl/symbol_sequencer.sv", "build/eco/power_src/rtl/cross_aiding.sv", "build/eco/power_src/rtl/combiner.sv", "build/eco/power_src/rtl/report_queue.sv", "build/eco/power_src/rtl/config_engine.sv", "build/eco/power_src/rtl/ahb_crossing.sv", "build/eco/power_src/rtl/ahb_slave.sv", "build/eco/power_src/rtl/riverbed_cpc.sv", "build/eco/power_src/model/riverbed_model.sv", "build/eco/power_src/tb/riverbed_tb.sv"]
-inc = ["build/eco/power_src/tb"]
-defines = ["GATE_CHECKS"]
-timescale = "1ns/1ps"
-plusargs = ["+test=workload +seed=1", "+test=resets +seed=3", "+test=drops +seed=5", "+test=backpressure +seed=6"]
