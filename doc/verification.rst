@@ -289,9 +289,10 @@ patch ``eco/power_gating.patch`` holds the gates. The bench patch
 checks in each partition: each "next value differs" group holds the next
 value of the edge before, such a gate never opens when nothing changes, and
 the sequencer's gate never opens while its group is idle. They look into
-the RTL by name, so they run as an extra bench of both sign-off
-configurations and in ``make bench-four-state-power``, not on the
-netlists. They were written for two survivors of the mutant runs in the
+the RTL by name, so they run on the RTL alone, in ``make
+bench-four-state-power``. Sign-off's mutant run reads the RTL through
+Yosys, where those names are gone, so it cannot run them, and the two
+survivors stay in its figures. They were written for two survivors of the mutant runs in the
 partition's enable logic, which each fails when planted by hand.
 
 The sign-off bench of both levels runs all twelve runs of release 1.3
@@ -309,7 +310,7 @@ The working-build run S7 (``runs/power.rst``) and the clean-checkout run
 C7 (``runs/release.rst``) ran every check of the sign-off command at both
 levels of release 1.4, with density and the extra rules, ``frozen``
 keeping ports, pins, pin order and outline against release 1.0's
-floorplans, the power goals and the extra bench. They then ran every own
+floorplans and the power goals. They then ran every own
 check and the generated tables on release 1.4's build. The proof of the
 gated netlists against release 1.3's RTL (``make equivalence-power``) was
 run at both levels and fails at both, as the power record says.
