@@ -291,9 +291,10 @@ value of the edge before, such a gate never opens when nothing changes, and
 the sequencer's gate never opens while its group is idle. They look into
 the RTL by name, so they run on the RTL alone, in ``make
 bench-four-state-power``. Sign-off's mutant run reads the RTL through
-Yosys, where those names are gone, so it cannot run them, and the two
-survivors stay in its figures. They were written for two survivors of the mutant runs in the
-partition's enable logic, which each fails when planted by hand.
+Yosys, where those names are gone, so it cannot run them. They were
+written for two survivors of the partition's mutant run in the enable
+logic, which each fails when planted by hand, and both stay survivors in
+sign-off's figures.
 
 The sign-off bench of both levels runs all twelve runs of release 1.3
 (release 1.2's ten, ``pickup`` and ``reset_cases``). Before the symbol
