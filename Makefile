@@ -210,7 +210,8 @@ bench-all-pickup:
 # through the whole flow from a patched copy of release 1.3's sources, in a build folder of their
 # own, with a power-recovery stage after routing and each level's fill; the timing views of both
 # levels are written from their filled parasitics
-POWER_PATCHES := $(wildcard eco/reset_pickup.patch eco/power_gating.patch eco/gate_checks.patch)
+POWER_PATCHES := $(wildcard eco/reset_pickup.patch eco/power_gating.patch eco/gate_checks.patch \
+	eco/host_access_cases.patch eco/host_access.patch)
 POWER_SOURCE := $(BUILD)/eco/power_src
 POWER_BUILD := $(BUILD)/power
 POWER_LAYOUT := $(POWER_BUILD)/layout
@@ -256,17 +257,63 @@ power-views: power-layout
 equivalence-power: power-layout
 	$(MAKE) --no-print-directory $(EQUIVALENCE_POWER)
 
+# the bench cases of the table-access order and the host-reset payload on the sources without their
+# RTL mend, where both of their runs must fail; the four-state simulator runs them, since the
+# Verilator build of tb/bench.mk spends over an hour on the bench's one large function
+HOST_ACCESS_RUNS := test=table_order test=host_reset_payload
+UNMENDED_PATCHES := $(filter-out eco/host_access.patch,$(POWER_PATCHES))
+UNMENDED_SOURCE := $(BUILD)/eco/unmended_src
+UNMENDED_DIR := $(BUILD)/bench_unmended
+
+.PHONY: unmended-source bench-unmended
+
+unmended-source: $(UNMENDED_SOURCE)/applied
+
+$(BUILD)/eco/unmended_inputs.sha: $(CASES_SOURCE)/applied FORCE
+	$(call refresh-stamp,$$(find $(CASES_SOURCE) -type f -not -name applied -not -name bench.json | LC_ALL=C sort) $(UNMENDED_PATCHES),)
+
+$(UNMENDED_SOURCE)/applied: $(BUILD)/eco/unmended_inputs.sha
+	rm -rf $(UNMENDED_SOURCE)
+	mkdir -p $(UNMENDED_SOURCE)
+	cp -r $(addprefix $(CASES_SOURCE)/,$(CHANGE_FOLDERS)) $(UNMENDED_SOURCE)/
+	for patch in $(UNMENDED_PATCHES); do patch -p1 -s -d $(UNMENDED_SOURCE) < $$patch; done
+	touch $@
+
+$(UNMENDED_DIR)/design.json: designs/riverbed_cpc_power.json Makefile
+	mkdir -p $(@D)
+	python3 -c "import json, sys; d = json.load(open(sys.argv[1])); runs = sys.argv[3].split(); \
+		d['bench']['plusargs'] = [a for a in d['bench']['plusargs'] if a.split()[0][1:] in runs]; \
+		assert len(d['bench']['plusargs']) == len(runs), 'a run is missing from the design file'; \
+		json.dump(d, open(sys.argv[2], 'w'), indent=2)" $< $@ "$(HOST_ACCESS_RUNS)"
+	sed -i 's|build/eco/power_src/|$(UNMENDED_SOURCE)/|g' $@
+
+# the target fails if either run passes or does not run
+bench-unmended: unmended-source $(UNMENDED_DIR)/design.json
+	$(MAKE) --no-print-directory bench-four-state BENCH_DESIGN=$(UNMENDED_DIR)/design.json \
+		BENCH_INC=$(UNMENDED_SOURCE)/tb POPPY_DIR=$(UNMENDED_DIR)/poppy > $(UNMENDED_DIR)/four_state.log 2>&1 || true
+	@missed=0; \
+	for run in $(HOST_ACCESS_RUNS); do \
+		if grep -q -E "^four-state: $$run,seed=[0-9]+ FAILED" $(UNMENDED_DIR)/four_state.log; then \
+			echo "bench-unmended: $$run fails on the unmended sources"; \
+			grep -h -m 2 'BENCH FAIL\|^FAIL\|Error' $(UNMENDED_DIR)/poppy/runs/$$run,seed=*.log | sed 's/^/    /' || true; \
+		else \
+			echo "bench-unmended: $$run was not seen to fail ($(UNMENDED_DIR)/four_state.log)"; missed=1; \
+		fi; \
+	done; \
+	test $$missed -eq 0
+
 # the earliest stage of release 1.0's chain at each level, which holds the ports, pins and outline
 # that release 1.4 keeps
 frozen-start: $(QUAD)/1_floorplan.odb $(TOP)/1_floorplan.odb
 
-# release 1.4, the partition first, since the top's check of levels reads its report; the own checks
-# and the generated tables run on release 1.4's build
+# the partition first, since the top's check of levels reads its report; the clock-gate checks run
+# in the four-state bench, and the own checks and the generated tables on the build
 signoff: power-views frozen-start
 	status=0; \
 	for config in $(POWER_CONFIGS); do \
 		signoff run -j 8 signoff/$$config.toml || status=1; \
 	done; \
+	$(MAKE) --no-print-directory bench-four-state-power || status=1; \
 	$(power_make) own-checks || status=1; \
 	$(power_make) handoff-tables || status=1; \
 	exit $$status
@@ -321,7 +368,7 @@ $(TOP_FILL)/gds_readback.rpt: $(TOP_FILL)/final.gds $(TOP_FILL)/final.def $(QUAD
 		--count antenna_quad=4 --count 'RM_IHPSG13_1P_*_bist=14' --reference $(KIT_GDS) $(QUAD_FILL)/final.gds --report $@
 
 # every step that CI runs, in order; each runs even if an earlier one failed
-CI_STEPS := check-tools signoff-ci synth place-ci equivalence-placed early check-floorplan
+CI_STEPS := check-tools signoff-ci bench-four-state-power bench-unmended synth place-ci equivalence-placed early check-floorplan
 
 ci:
 	@passed=0; failed=0; \

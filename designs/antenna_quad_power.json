@@ -65,7 +65,9 @@
       "+test=queue_level +seed=9",
       "+test=reset_window +seed=10",
       "+test=pickup +seed=11",
-      "+test=reset_cases +seed=12"
+      "+test=reset_cases +seed=12",
+      "+test=table_order +seed=13",
+      "+test=host_reset_payload +seed=14"
     ]
   },
   "spec": "doc/plan.rst",
