@@ -248,8 +248,8 @@ crossing with simple stand-ins for the SRAM and synchronizers.
        next report is dropped while both fields read 63.
      - medium
      - The interface reference states the rule: a report arriving at 62 or
-       less is always kept, at 64 always dropped, and at 63 kept only if
-       three words are held.
+       less is always kept, at 64 always dropped, and at 63 kept only if at
+       most 252 of the level's words are in the SRAM.
      - interface reference, Queue level; bench run ``queue_level`` (backlog
        with drops)
    * - Q2

@@ -183,10 +183,10 @@ Partition p holds global antennas 4p to 4p+3.
      - the partial symbol is discarded and filling restarts
    * - start with no free bank (one bank still being read by a window, the
        other pending)
-     - the sample and the rest of that symbol are refused, and each refused
-       sample adds 1 to ``SAMPLE_REFUSED_p``
-   * - valid sample with no symbol open (after 512 samples, or before any
-       start)
+     - the sample and every later sample up to the next start are refused,
+       and each adds 1 to ``SAMPLE_REFUSED_p``
+   * - valid sample with no symbol open (after the 512 samples of an
+       accepted symbol, or before any start)
      - ignored, not counted
    * - any sample while the core is in reset
      - lost, not counted
@@ -200,9 +200,10 @@ advances every track's prediction by one extra symbol for each drop (up to
 completes while its first still waits keeps only the second.
 
 If all four symbols are complete while the previous symbol's window is still
-running, the start waits for the window to end. The largest offset allowed
-between the four sample ports is therefore 255 cycles, measured between the
-cycles in which each port's last sample is accepted.
+running, the start waits for the window to end and for a table access that
+arrived during it. The largest offset allowed between the four sample ports
+is therefore 255 cycles, measured between the cycles in which each port's
+last sample is accepted.
 
 Reports
 -------
@@ -227,9 +228,11 @@ Snapshot bus
 
 ``snap_out_valid`` equals ``snap_in_valid`` three ``clk`` cycles earlier.
 When ``snap_out_valid`` is high, ``snap_out_data`` equals ``snap_in_data``
-of that beat. When it is low, ``snap_out_data`` holds the last beat's data.
-A core reset clears the three valid stages, so ``snap_out_valid`` is low
-during reset and for three cycles after; beats offered during reset are lost.
+of that beat. When it is low, ``snap_out_data`` holds the data of the last
+beat to reach the third stage, which after a core reset can be a beat that
+the reset lost. A core reset clears the three valid stages, so
+``snap_out_valid`` is low during reset and for three cycles after; beats
+offered during reset are lost.
 
 AHB slave
 ---------
@@ -269,7 +272,9 @@ Register map
      - RO
      - 0
      - bit 0: core in reset or being released; bit 1: a request is in the
-       crossing; answered at once
+       crossing; answered at once, read at the end of its address phase, so
+       a ``STATUS`` read directly behind a write does not yet show that write
+       in bit 1
    * - 0x0010
      - ``LOOP_KP``
      - RW
@@ -361,8 +366,9 @@ stays there while later reports are dropped.
 The drop rule counts the words in the SRAM alone, so the level tells the
 host how close the queue is to a loss as follows. A report that arrives at
 a level of 62 or less is always kept, and one that arrives at 64 is always
-dropped. At 63 it is kept only if the output stage holds three words, so
-a report can be lost while both fields read 63.
+dropped. At 63 it is kept only if at most 252 of those words are in the
+SRAM, which depends on the words held in the output stage, so a report can
+be lost while both fields read 63.
 
 Bits [22:16] hold the highest level of every ``clk`` cycle since the core
 reset or since the cycle in which the last write of ``QUEUE_LEVEL`` was
@@ -417,14 +423,21 @@ Every address but ``ID`` and ``STATUS`` is behind a crossing into the
   it. If the crossing still holds an earlier request, the write waits
   (``ahb_readyout`` low) until the crossing is free.
 * Reads wait until the data returns from the ``clk`` domain.
-* Register writes take effect in the ``clk`` domain within about 10 ``clk``
-  cycles. A register read returns the value after all earlier writes.
+* A register write takes effect at the fourth ``clk`` edge after its
+  request rises, when the ``clk`` side is idle. A register read returns the
+  value after all earlier writes.
 * Table accesses (``CALIBRATION`` and ``LOOP_STATE``) are carried out only
   outside a processing window, which lasts from a start to the last report
-  word of that symbol written into the queue (about 560 cycles). An access
-  that arrives during a window waits for its end. A table read can therefore
-  hold the bus for up to 800 ``clk`` cycles; a table write is posted and
-  delays only the next crossing access.
+  word of that symbol written into the queue (565 cycles from a start to
+  the earliest next start). An access that arrives during a window waits
+  for its end and is carried out before the next symbol's start. A table
+  read can therefore hold the bus for up to 800 ``clk`` cycles; a table
+  write is posted and delays only the next crossing access.
+* A start that is due at the end of a window waits for the one table
+  access that arrived during the window, and a stream of table accesses
+  never holds a start long enough to drop a symbol. Outside a window, a
+  table access and a start that reach the ``clk`` side within two cycles of
+  each other are made in either order.
 * Gains and track enables are copied to shadows at each start. A register
   write applied in the ``clk`` domain before a start is used for that whole
   symbol; one applied after it is used from the next start. The order
@@ -455,15 +468,18 @@ Resets
    * - Event
      - Outcome
    * - ``rst_n`` low
-     - the core resets 15 cycles later (registers, counters, queue,
-       snapshot valids) and runs as before until then; the tables keep
-       their contents; ``STATUS`` bit 0 reads 1 within six ``hclk``
-       cycles, before the core resets, and crossing accesses get ERROR
-       until it reads 0 again
+     - the core's registers, counters, queue and snapshot valids take the
+       reset just after the 15th ``clk`` edge after ``rst_n`` falls, the
+       last edge at which the core runs (a loop-state write, a report word
+       taken, a snapshot beat delivered); the tables keep their contents;
+       ``STATUS`` bit 0 reads 1 within six ``hclk`` cycles, before the core
+       resets, and crossing accesses get ERROR until it reads 0 again
    * - ``rst_n`` high
-     - the core leaves reset 15 cycles later; ``STATUS`` bit 0 clears
-       within six ``hclk`` cycles after that, and the ``clk`` side starts
-       the first crossing access 16 cycles after the core leaves reset
+     - the core leaves reset just after the 15th ``clk`` edge after
+       ``rst_n`` rises, so the 16th is the first at which a sample is
+       taken; ``STATUS`` bit 0 clears within six ``hclk`` cycles after
+       that, and the ``clk`` side starts the first crossing access 16
+       cycles after the core leaves reset
    * - ``rst_n`` low during a crossing read
      - answered OKAY, with the values of the cycle in which the ``clk``
        side took it, if its data reach the slave before the core reset
@@ -481,7 +497,11 @@ Resets
    * - ``rst_n`` low after a register write answered OKAY
      - the register reads its reset value after the reset
    * - ``hresetn`` low
-     - the slave and the crossing's ``hclk`` side reset at once, and the slave drives ``ahb_readyout`` high with OKAY. A write
+     - the slave and the crossing's ``hclk`` side reset at once, both
+       loop-state holding registers clear to 0, and the slave drives
+       ``ahb_readyout`` high with OKAY. A transfer shown while ``hresetn``
+       is low is not taken: the slave raises no crossing request, leaves the
+       crossing's payload unchanged and carries nothing out. A write
        answered OKAY is carried out if the ``clk`` side takes its request
        before it sees ``hresetn`` fall, and dropped otherwise. The request
        rises at the ``hclk`` edge after the payload is taken, which is the

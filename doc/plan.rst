@@ -98,8 +98,9 @@ high on the ``clk`` side, the ``clk`` side starts no request and lowers its
 acknowledge. The crossing uses a four-phase request and acknowledge, and the
 ``hclk`` side raises a new request only when it sees the acknowledge low, so
 the crossing restarts only when both sides are idle. Request payload
-registers have no reset, so a reset of the ``hclk`` side never changes a
-payload that the ``clk`` side may be capturing.
+registers have no reset and are not loaded while ``hresetn`` is low, so a
+reset of the ``hclk`` side never changes a payload that the ``clk`` side may
+be capturing.
 
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
@@ -150,8 +151,9 @@ are lost and not counted.
 A partition keeps only its newest full bank. When a second bank becomes full
 while one is pending, the older one is freed. Each completed bank sends a
 one-cycle ``seq_full`` to the top. A bank is busy from the start until its
-last datapath read (edge 515 of the window) and is free after that, so the
-next symbol can begin to fill it while the window finishes.
+last datapath read is issued, and a start sample that the partition's port
+register takes at edge 513 of the window or later opens it, so the next
+symbol can begin to fill it while the window finishes.
 
 Start and drop
 ~~~~~~~~~~~~~~
@@ -159,9 +161,9 @@ Start and drop
 The symbol sequencer keeps a pending flag and an age counter for each
 partition. A ``seq_full`` sets the flag and clears the age. The sequencer
 starts the four partitions in the same cycle when all four flags are set, no
-processing window is running and no table access is in flight. A start sends
-``seq_start`` and the gap count to every partition, clears the flags,
-increments the symbol count and resets the gap count to 1.
+processing window is running and no table access is waiting or in flight. A
+start sends ``seq_start`` and the gap count to every partition, clears the
+flags, increments the symbol count and resets the gap count to 1.
 
 When a pending flag reaches an age of 256 cycles while any flag is missing,
 every pending bank is dropped: ``seq_drop`` is sent to each partition with a
@@ -174,8 +176,8 @@ symbol apart.
 A start or a drop acts on the partition's newest full bank. The top's flag
 and the partition's pending bank always name the same bank, because a newer
 bank needs 512 cycles to fill: a pending flag lives at most 256 cycles while
-another is missing, and at most one window (about 560 cycles, of which the
-busy bank is held for 515) while all four wait for a start.
+another is missing, and at most one window (565 cycles) and one table access
+while all four wait for a start.
 
 The gap count g (1 to 15) is the number of symbol periods since the last
 start, counting each drop as one. The phase predictor advances every track
@@ -627,7 +629,7 @@ Every partition port is registered inside the partition next to its pin.
      - out
      - 1
      - south
-     - aid sum valid
+     - aid sum valid, high for one cycle per track (edge 8t + 41 + D)
    * - ``aid_out_sum``
      - out
      - 18
