@@ -260,7 +260,7 @@ equivalence-power: power-layout
 # the bench cases of the table-access order and the host-reset payload on the sources without their
 # RTL mend, where both of their runs must fail; the four-state simulator runs them, since the
 # Verilator build of tb/bench.mk spends over an hour on the bench's one large function
-HOST_ACCESS_RUNS := test=table_order test=host_reset_payload
+HOST_ACCESS_RUNS := table_order host_reset_payload
 UNMENDED_PATCHES := $(filter-out eco/host_access.patch,$(POWER_PATCHES))
 UNMENDED_SOURCE := $(BUILD)/eco/unmended_src
 UNMENDED_DIR := $(BUILD)/bench_unmended
@@ -281,9 +281,8 @@ $(UNMENDED_SOURCE)/applied: $(BUILD)/eco/unmended_inputs.sha
 
 $(UNMENDED_DIR)/design.json: designs/riverbed_cpc_power.json Makefile
 	mkdir -p $(@D)
-	python3 -c "import json, sys; d = json.load(open(sys.argv[1])); runs = sys.argv[3].split(); \
-		d['bench']['plusargs'] = [a for a in d['bench']['plusargs'] if a.split()[0][1:] in runs]; \
-		assert len(d['bench']['plusargs']) == len(runs), 'a run is missing from the design file'; \
+	python3 -c "import json, sys; d = json.load(open(sys.argv[1])); \
+		d['bench']['plusargs'] = ['+test=%s +seed=%d' % (run, 13 + k) for k, run in enumerate(sys.argv[3].split())]; \
 		json.dump(d, open(sys.argv[2], 'w'), indent=2)" $< $@ "$(HOST_ACCESS_RUNS)"
 	sed -i 's|build/eco/power_src/|$(UNMENDED_SOURCE)/|g' $@
 
@@ -293,9 +292,9 @@ bench-unmended: unmended-source $(UNMENDED_DIR)/design.json
 		BENCH_INC=$(UNMENDED_SOURCE)/tb POPPY_DIR=$(UNMENDED_DIR)/poppy > $(UNMENDED_DIR)/four_state.log 2>&1 || true
 	@missed=0; \
 	for run in $(HOST_ACCESS_RUNS); do \
-		if grep -q -E "^four-state: $$run,seed=[0-9]+ FAILED" $(UNMENDED_DIR)/four_state.log; then \
+		if grep -q -E "^four-state: test=$$run,seed=[0-9]+ FAILED" $(UNMENDED_DIR)/four_state.log; then \
 			echo "bench-unmended: $$run fails on the unmended sources"; \
-			grep -h -m 2 'BENCH FAIL\|^FAIL\|Error' $(UNMENDED_DIR)/poppy/runs/$$run,seed=*.log | sed 's/^/    /' || true; \
+			grep -h 'BENCH FAIL' $(UNMENDED_DIR)/poppy/runs/test=$$run,seed=*.log | sed 's/^/    /' || true; \
 		else \
 			echo "bench-unmended: $$run was not seen to fail ($(UNMENDED_DIR)/four_state.log)"; missed=1; \
 		fi; \
