@@ -257,15 +257,33 @@ power-views: power-layout
 equivalence-power: power-layout
 	$(MAKE) --no-print-directory $(EQUIVALENCE_POWER)
 
-# the bench cases of the table-access order and the host-reset payload on the sources without their
-# RTL mend, where both of their runs must fail; the four-state simulator runs them, since the
-# Verilator build of tb/bench.mk spends over an hour on the bench's one large function
+# The host-access tests, table_order and host_reset_payload, build only under HOST_ACCESS_CASES and
+# run in the four-state simulator: bench-host-access on release 1.5's sources, with the clock-gate
+# checks, and bench-unmended on the sources without their RTL patch, where both must fail. The
+# Verilator build of tb/bench.mk spends over an hour on the bench's one large process with them.
 HOST_ACCESS_RUNS := table_order host_reset_payload
+HOST_ACCESS_DIR := $(BUILD)/bench_host_access
 UNMENDED_PATCHES := $(filter-out eco/host_access.patch,$(POWER_PATCHES))
 UNMENDED_SOURCE := $(BUILD)/eco/unmended_src
 UNMENDED_DIR := $(BUILD)/bench_unmended
 
-.PHONY: unmended-source bench-unmended
+# a design file of release 1.5 whose runs are the host-access tests, with its paths in folder $1
+define host-access-design
+mkdir -p $(@D)
+python3 -c "import json, sys; d = json.load(open(sys.argv[1])); \
+	d['bench']['plusargs'] = ['+test=%s +seed=%d' % (run, 13 + k) for k, run in enumerate(sys.argv[3].split())]; \
+	json.dump(d, open(sys.argv[2], 'w'), indent=2)" designs/riverbed_cpc_power.json $@ "$(HOST_ACCESS_RUNS)"
+sed -i 's|build/eco/power_src/|$1/|g' $@
+endef
+
+.PHONY: bench-host-access unmended-source bench-unmended
+
+$(HOST_ACCESS_DIR)/design.json: designs/riverbed_cpc_power.json Makefile
+	$(call host-access-design,$(POWER_SOURCE))
+
+bench-host-access: power-source $(HOST_ACCESS_DIR)/design.json
+	$(MAKE) --no-print-directory bench-four-state BENCH_DESIGN=$(HOST_ACCESS_DIR)/design.json \
+		BENCH_INC=$(POWER_SOURCE)/tb POPPY_DIR=$(HOST_ACCESS_DIR)/poppy POPPY_DEFINES="-DGATE_CHECKS -DHOST_ACCESS_CASES"
 
 unmended-source: $(UNMENDED_SOURCE)/applied
 
@@ -280,16 +298,13 @@ $(UNMENDED_SOURCE)/applied: $(BUILD)/eco/unmended_inputs.sha
 	touch $@
 
 $(UNMENDED_DIR)/design.json: designs/riverbed_cpc_power.json Makefile
-	mkdir -p $(@D)
-	python3 -c "import json, sys; d = json.load(open(sys.argv[1])); \
-		d['bench']['plusargs'] = ['+test=%s +seed=%d' % (run, 13 + k) for k, run in enumerate(sys.argv[3].split())]; \
-		json.dump(d, open(sys.argv[2], 'w'), indent=2)" $< $@ "$(HOST_ACCESS_RUNS)"
-	sed -i 's|build/eco/power_src/|$(UNMENDED_SOURCE)/|g' $@
+	$(call host-access-design,$(UNMENDED_SOURCE))
 
 # the target fails if either run passes or does not run
 bench-unmended: unmended-source $(UNMENDED_DIR)/design.json
 	$(MAKE) --no-print-directory bench-four-state BENCH_DESIGN=$(UNMENDED_DIR)/design.json \
-		BENCH_INC=$(UNMENDED_SOURCE)/tb POPPY_DIR=$(UNMENDED_DIR)/poppy > $(UNMENDED_DIR)/four_state.log 2>&1 || true
+		BENCH_INC=$(UNMENDED_SOURCE)/tb POPPY_DIR=$(UNMENDED_DIR)/poppy POPPY_DEFINES=-DHOST_ACCESS_CASES \
+		> $(UNMENDED_DIR)/four_state.log 2>&1 || true
 	@missed=0; \
 	for run in $(HOST_ACCESS_RUNS); do \
 		if grep -q -E "^four-state: test=$$run,seed=[0-9]+ FAILED" $(UNMENDED_DIR)/four_state.log; then \
@@ -305,14 +320,16 @@ bench-unmended: unmended-source $(UNMENDED_DIR)/design.json
 # that release 1.4 keeps
 frozen-start: $(QUAD)/1_floorplan.odb $(TOP)/1_floorplan.odb
 
-# the partition first, since the top's check of levels reads its report; the clock-gate checks run
-# in the four-state bench, and the own checks and the generated tables on the build
+# the partition first, since the top's check of levels reads its report; the clock-gate checks and
+# the host-access tests run in the four-state bench, and the own checks and the generated tables on
+# the build
 signoff: power-views frozen-start
 	status=0; \
 	for config in $(POWER_CONFIGS); do \
 		signoff run -j 8 signoff/$$config.toml || status=1; \
 	done; \
 	$(MAKE) --no-print-directory bench-four-state-power || status=1; \
+	$(MAKE) --no-print-directory bench-host-access || status=1; \
 	$(power_make) own-checks || status=1; \
 	$(power_make) handoff-tables || status=1; \
 	exit $$status
@@ -367,7 +384,7 @@ $(TOP_FILL)/gds_readback.rpt: $(TOP_FILL)/final.gds $(TOP_FILL)/final.def $(QUAD
 		--count antenna_quad=4 --count 'RM_IHPSG13_1P_*_bist=14' --reference $(KIT_GDS) $(QUAD_FILL)/final.gds --report $@
 
 # every step that CI runs, in order; each runs even if an earlier one failed
-CI_STEPS := check-tools signoff-ci bench-four-state-power bench-unmended synth place-ci equivalence-placed early check-floorplan
+CI_STEPS := check-tools signoff-ci bench-four-state-power bench-host-access bench-unmended synth place-ci equivalence-placed early check-floorplan
 
 ci:
 	@passed=0; failed=0; \

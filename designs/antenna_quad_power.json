@@ -57,7 +57,7 @@
       "+test=workload +seed=1",
       "+test=resets +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
       "+test=resets +seed=3",
-      "+test=tables,table_order +seed=4",
+      "+test=tables +seed=4",
       "+test=drops +seed=5",
       "+test=backpressure +seed=6",
       "+test=errors +seed=7",
@@ -65,7 +65,7 @@
       "+test=queue_level +seed=9",
       "+test=reset_window +seed=10",
       "+test=pickup +seed=11",
-      "+test=reset_cases,host_reset_payload +seed=12"
+      "+test=reset_cases +seed=12"
     ]
   },
   "spec": "doc/plan.rst",

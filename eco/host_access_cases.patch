@@ -1,6 +1,6 @@
-diff -ruN a/tb/host_access_cases.svh b/tb/host_access_cases.svh
+diff -ruN a/tb/host_access_cases.svh c/tb/host_access_cases.svh
 --- a/tb/host_access_cases.svh
-+++ b/tb/host_access_cases.svh
++++ c/tb/host_access_cases.svh
 @@ -0,0 +1,529 @@
 +    // table accesses against the window schedule, and a host reset over a held address phase
 +
@@ -531,67 +531,30 @@ diff -ruN a/tb/host_access_cases.svh b/tb/host_access_cases.svh
 +        check_counters();
 +        note($sformatf("host_reset_payload: %0d held-phase cases failed", payload_failed));
 +    endtask
-diff -ruN a/tb/riverbed_tb.sv b/tb/riverbed_tb.sv
+diff -ruN a/tb/riverbed_tb.sv c/tb/riverbed_tb.sv
 --- a/tb/riverbed_tb.sv
-+++ b/tb/riverbed_tb.sv
-@@ -1006,6 +1006,20 @@
- 
++++ c/tb/riverbed_tb.sv
+@@ -1007,6 +1007,12 @@
      `include "riverbed_tests.svh"
      `include "reset_cases.svh"
-+    `include "host_access_cases.svh"
-+
-+    // the tests of a run, which may name several separated by commas, to run in turn
-+    string run_tests[$];
-+
-+    function automatic void split_tests(string list);
-+        int first;
-+        first = 0;
-+        for (int k = 0; k <= list.len(); k++)
-+            if (k == list.len() || list[k] == ",") begin
-+                run_tests.push_back(list.substr(first, k - 1));
-+                first = k + 1;
-+            end
-+    endfunction
  
++    // The host-access tests build only under this define, for the four-state simulator: in the one
++    // process that runs every test, they made the Verilator build over three times as long.
++`ifdef HOST_ACCESS_CASES
++    `include "host_access_cases.svh"
++`endif
++
      // watchdog
      initial begin
-@@ -1022,20 +1036,25 @@
-         void'($value$plusargs("test=%s", test_name));
-         void'($value$plusargs("model_flaw=%d", model_flaw));
-         power_up();
--        case (test_name)
--            "workload": test_workload();
--            "resets": test_resets();
--            "tables": test_tables();
--            "drops": test_drops();
--            "backpressure": test_backpressure();
--            "errors": test_errors();
--            "enable": test_enable();
--            "queue_level": test_queue_level();
--            "reset_window": test_reset_window();
--            "pickup": test_pickup();
--            "reset_cases": test_reset_cases();
--            default: fail($sformatf("unknown test %s", test_name));
--        endcase
-+        split_tests(test_name);
-+        foreach (run_tests[k]) begin
-+            case (run_tests[k])
-+                "workload": test_workload();
-+                "resets": test_resets();
-+                "tables": test_tables();
-+                "drops": test_drops();
-+                "backpressure": test_backpressure();
-+                "errors": test_errors();
-+                "enable": test_enable();
-+                "queue_level": test_queue_level();
-+                "reset_window": test_reset_window();
-+                "pickup": test_pickup();
-+                "reset_cases": test_reset_cases();
-+                "table_order": test_table_order();
-+                "host_reset_payload": test_host_reset_payload();
-+                default: fail($sformatf("unknown test %s", run_tests[k]));
-+            endcase
-+        end
+         longint limit_us;
+@@ -1034,6 +1040,10 @@
+             "reset_window": test_reset_window();
+             "pickup": test_pickup();
+             "reset_cases": test_reset_cases();
++`ifdef HOST_ACCESS_CASES
++            "table_order": test_table_order();
++            "host_reset_payload": test_host_reset_payload();
++`endif
+             default: fail($sformatf("unknown test %s", test_name));
+         endcase
          clk_cycles(20);
- `ifdef GATE_CHECKS
-         gates.report();
