@@ -75,6 +75,23 @@ when every check held. The partition is tested where it stands, as
      - each reset alone and both together at their minimum lengths across
        table writes, a register write and a crossing read between clocks,
        judged against the reset table (section Release 1.2)
+   * - ``table_order`` (release 1.5, four-state simulator)
+     - interface reference, Crossing and ordering: symbol B complete on all
+       ports before A's window ends, with a ``CALIBRATION`` read, a
+       ``LOOP_STATE`` read or write, a read then a write, or two writes,
+       posted 10 to 538 cycles after A completes; every read answered
+       before B's first report and within 800 cycles, B using the written
+       word, and B starting at most 8 cycles later than with no access.
+       Then ten symbols, each complete 12 to 40 cycles before the previous
+       window ends, with a read in the first window and table writes back
+       to back: every symbol starts and none is dropped
+   * - ``host_reset_payload`` (release 1.5, four-state simulator)
+     - interface reference, Resets, ``hresetn`` low: a posted write with
+       the next read queued and the following address phase held while
+       ``hresetn`` falls 0.3 to 2.3 ns before the next ``hclk`` edge, for
+       three pairs of addresses; the write is carried out and the held and
+       queued transfers leave no trace. A held write and a master showing
+       IDLE at that edge are run as references
 
 Every run also checks the snapshot bus on every beat and gap (R13) and the
 form of AHB responses. The R4 recursion bound is an assertion in the
@@ -290,11 +307,11 @@ checks in each partition: each "next value differs" group holds the next
 value of the edge before, such a gate never opens when nothing changes, and
 the sequencer's gate never opens while its group is idle. They look into
 the RTL by name, so they run on the RTL alone, in ``make
-bench-four-state-power``. Sign-off's mutant run reads the RTL through
-Yosys, where those names are gone, so it cannot run them. They were
-written for two survivors of the partition's mutant run in the enable
-logic, which each fails when planted by hand, and both stay survivors in
-sign-off's figures.
+bench-four-state-power``, which is a CI step and part of ``make signoff``.
+They were written for two survivors of the partition's mutant run in the
+enable logic, which each fails when planted by hand. Sign-off does not run
+them, a listed miss (Known weaknesses), so both stay survivors in its
+figures.
 
 The sign-off bench of both levels runs all twelve runs of release 1.3
 (release 1.2's ten, ``pickup`` and ``reset_cases``). Before the symbol
@@ -316,8 +333,34 @@ check and the generated tables on release 1.4's build. The proof of the
 gated netlists against release 1.3's RTL (``make equivalence-power``) was
 run at both levels and fails at both, as the power record says.
 
+Release 1.5
+-----------
+
+Release 1.5 adds ``eco/host_access_cases.patch`` (the tests
+``table_order`` and ``host_reset_payload``) and the RTL patch
+``eco/host_access.patch`` to release 1.4's sources. The two tests build
+only under the define ``HOST_ACCESS_CASES`` and run in the four-state
+simulator: ``make bench-host-access`` on release 1.5's sources, with the
+clock-gate checks, and ``make bench-unmended`` on the sources without the
+RTL patch, which passes only if both tests fail there (they fail with 59
+and 18 errors). Both targets are CI steps and part of ``make signoff``.
+Sign-off's bench runs release 1.4's twelve runs.
+
 Known weaknesses
 ----------------
+
+* The host-access tests are not in sign-off's bench, so its mutant and
+  coverage figures do not count them. In the one process that runs every
+  test, they made sign-off's Verilator build of the bench take 23 minutes
+  instead of 7 (the first partition run of S8), and ``tb/bench.mk``'s
+  build at ``-O1`` had not finished after an hour.
+* The clock-gate checks are not run by sign-off: its mutant run flattens
+  each level through Yosys, where only the ports, the memories and the kit
+  cells keep their names, so the checks' names into the partition do not
+  resolve and the extra bench does not build. A version on bound probes at
+  the gate cells and SRAMs was elaborated in both builds, but its C++
+  build had not finished after 66 minutes, and it was not run. The
+  checks run in the four-state simulator in CI and in ``make signoff``.
 
 * The RTL's assertions (the recursion bound in the partition and the
   lockstep and ordering checks at the top) are checked only once a reset has
