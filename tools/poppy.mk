@@ -116,3 +116,15 @@ bench-faults-pickup: pickup-source
 bench-four-state-power: power-source
 	$(MAKE) --no-print-directory bench-four-state BENCH_DESIGN=designs/riverbed_cpc_power.json \
 		BENCH_INC=$(POWER_SOURCE)/tb POPPY_DIR=$(BUILD)/bench_power/poppy POPPY_DEFINES=-DGATE_CHECKS
+
+# the host-access tests on release 1.5's sources with the clock-gate checks, and on the sources
+# without their RTL patch; the Makefile gives the copies and design files
+.PHONY: bench-host-access bench-unmended-runs
+
+bench-host-access:
+	$(MAKE) --no-print-directory bench-four-state BENCH_DESIGN=$(HOST_ACCESS_DIR)/design.json \
+		BENCH_INC=$(POWER_SOURCE)/tb POPPY_DIR=$(HOST_ACCESS_DIR)/poppy POPPY_DEFINES="-DGATE_CHECKS -DHOST_ACCESS_CASES"
+
+bench-unmended-runs:
+	$(MAKE) --no-print-directory bench-four-state BENCH_DESIGN=$(UNMENDED_DIR)/design.json \
+		BENCH_INC=$(UNMENDED_SOURCE)/tb POPPY_DIR=$(UNMENDED_DIR)/poppy POPPY_DEFINES=-DHOST_ACCESS_CASES
