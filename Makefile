@@ -276,14 +276,13 @@ python3 -c "import json, sys; d = json.load(open(sys.argv[1])); \
 sed -i 's|build/eco/power_src/|$1/|g' $@
 endef
 
-.PHONY: bench-host-access unmended-source bench-unmended
+.PHONY: bench-host-access unmended-source bench-unmended bench-unmended-runs
 
 $(HOST_ACCESS_DIR)/design.json: designs/riverbed_cpc_power.json Makefile
 	$(call host-access-design,$(POWER_SOURCE))
 
+# the four-state runs of both targets are in the simulator's make include
 bench-host-access: power-source $(HOST_ACCESS_DIR)/design.json
-	$(MAKE) --no-print-directory bench-four-state BENCH_DESIGN=$(HOST_ACCESS_DIR)/design.json \
-		BENCH_INC=$(POWER_SOURCE)/tb POPPY_DIR=$(HOST_ACCESS_DIR)/poppy POPPY_DEFINES="-DGATE_CHECKS -DHOST_ACCESS_CASES"
 
 unmended-source: $(UNMENDED_SOURCE)/applied
 
@@ -300,16 +299,15 @@ $(UNMENDED_SOURCE)/applied: $(BUILD)/eco/unmended_inputs.sha
 $(UNMENDED_DIR)/design.json: designs/riverbed_cpc_power.json Makefile
 	$(call host-access-design,$(UNMENDED_SOURCE))
 
+bench-unmended-runs: unmended-source $(UNMENDED_DIR)/design.json
+
 # the target fails if either run passes or does not run
 bench-unmended: unmended-source $(UNMENDED_DIR)/design.json
-	$(MAKE) --no-print-directory bench-four-state BENCH_DESIGN=$(UNMENDED_DIR)/design.json \
-		BENCH_INC=$(UNMENDED_SOURCE)/tb POPPY_DIR=$(UNMENDED_DIR)/poppy POPPY_DEFINES=-DHOST_ACCESS_CASES \
-		> $(UNMENDED_DIR)/four_state.log 2>&1 || true
+	$(MAKE) --no-print-directory bench-unmended-runs > $(UNMENDED_DIR)/four_state.log 2>&1 || true
 	@missed=0; \
 	for run in $(HOST_ACCESS_RUNS); do \
 		if grep -q -E "^four-state: test=$$run,seed=[0-9]+ FAILED" $(UNMENDED_DIR)/four_state.log; then \
 			echo "bench-unmended: $$run fails on the unmended sources"; \
-			grep -h 'BENCH FAIL' $(UNMENDED_DIR)/poppy/runs/test=$$run,seed=*.log | sed 's/^/    /' || true; \
 		else \
 			echo "bench-unmended: $$run was not seen to fail ($(UNMENDED_DIR)/four_state.log)"; missed=1; \
 		fi; \
