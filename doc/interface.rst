@@ -273,8 +273,8 @@ Register map
      - 0
      - bit 0: core in reset or being released; bit 1: a request is in the
        crossing; answered at once, read at the end of its address phase, so
-       a ``STATUS`` read directly behind a write does not yet show that write
-       in bit 1
+       a ``STATUS`` read directly behind a write shows that write in bit 1
+       only if the write waited for the crossing
    * - 0x0010
      - ``LOOP_KP``
      - RW

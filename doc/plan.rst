@@ -152,7 +152,7 @@ A partition keeps only its newest full bank. When a second bank becomes full
 while one is pending, the older one is freed. Each completed bank sends a
 one-cycle ``seq_full`` to the top. A bank is busy from the start until its
 last datapath read is issued, and a start sample that the partition's port
-register takes at edge 513 of the window or later opens it, so the next
+register takes at edge 514 of the window or later opens it, so the next
 symbol can begin to fill it while the window finishes.
 
 Start and drop
