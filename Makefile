@@ -42,7 +42,7 @@ CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
 # release 1.3's filled levels, whose sources are release 1.0's partition and release 1.2's top, and
 # release 1.4's, from the gated copy; the configurations of releases 1.0 to 1.2 are judged on the
 # same sources by release 1.3's
-CI_CONFIGS := antenna_quad_fill riverbed_cpc_fill antenna_quad_power riverbed_cpc_power
+CI_CONFIGS := antenna_quad_fill riverbed_cpc_fill antenna_quad_power riverbed_cpc_access
 
 signoff-ci: change-source fix-source power-source
 	mkdir -p $(BUILD)/signoff-ci
@@ -210,28 +210,35 @@ bench-all-pickup:
 # through the whole flow from a patched copy of release 1.3's sources, in a build folder of their
 # own, with a power-recovery stage after routing and each level's fill; the timing views of both
 # levels are written from their filled parasitics
+#
+# release 1.5: release 1.4's layout, which the power build makes from release 1.4's sources (the
+# copy without the host-access patch), and the host-access mend as a functional ECO on its routed
+# top (tools/layout_access.mk); the top's fill, views, checks and tables are those of the changed top
 POWER_PATCHES := $(wildcard eco/reset_pickup.patch eco/power_gating.patch eco/gate_checks.patch \
 	eco/host_access_cases.patch eco/host_access.patch)
 POWER_SOURCE := $(BUILD)/eco/power_src
 POWER_BUILD := $(BUILD)/power
 POWER_LAYOUT := $(POWER_BUILD)/layout
-POWER_SETTINGS = BUILD=$(POWER_BUILD) RTL_FILES="$$(ls $(POWER_SOURCE)/rtl/*.sv | LC_ALL=C sort | tr '\n' ' ')" \
+# both levels as sign-off and the own checks read them: the partition and the changed top
+POWER_RELEASE_LAYOUT := $(POWER_BUILD)/release_layout
+POWER_SETTINGS = BUILD=$(POWER_BUILD) RTL_FILES="$$(ls $(UNMENDED_SOURCE)/rtl/*.sv | LC_ALL=C sort | tr '\n' ' ')" \
 	QUAD_SDC=$(POWER_SOURCE)/constraints/antenna_quad.func.sdc TOP_SDC=$(POWER_SOURCE)/constraints/riverbed_cpc.func.sdc \
-	QUAD_ROUTED_STAGE=5_4_power TOP_ROUTED_STAGE=5_4_power \
+	QUAD_ROUTED_STAGE=5_4_power TOP_ROUTED_STAGE=5_4_power ACCESS_SOURCE=$(POWER_SOURCE) \
 	QUAD_VIEW_PARASITICS=$(POWER_LAYOUT)/antenna_quad_fill TOP_VIEW_PARASITICS=$(POWER_LAYOUT)/riverbed_cpc_fill \
-	FILL_TOP_START=$(POWER_LAYOUT)/riverbed_cpc HANDOFF_TOP=$(POWER_LAYOUT)/riverbed_cpc \
+	FILL_TOP_START=$(POWER_LAYOUT)/riverbed_cpc_access HANDOFF_TOP=$(POWER_LAYOUT)/riverbed_cpc_access \
 	HANDOFF_CONSTRAINTS=$(POWER_SOURCE)/constraints CHECK_CONSTRAINTS=$(POWER_SOURCE)/constraints \
 	CHECK_DESIGN_FILE=designs/riverbed_cpc_power.json BUDGET_SIGNOFF=$(BUILD)/signoff/antenna_quad_power \
 	QUAD_PINS_FROM=$(QUAD)/1_floorplan.def TOP_PINS_FROM=$(TOP)/1_floorplan.def \
-	RELEASE_LAYOUT=$(POWER_LAYOUT) PATHS_RECORDED_AS="antenna_quad=antenna_quad_power riverbed_cpc=riverbed_cpc_power"
+	CHECK_LAYOUT=$(abspath $(POWER_RELEASE_LAYOUT)) RELEASE_LAYOUT=$(POWER_RELEASE_LAYOUT) \
+	PATHS_RECORDED_AS="antenna_quad=antenna_quad_power riverbed_cpc=riverbed_cpc_access"
 power_make = $(MAKE) --no-print-directory $(POWER_SETTINGS)
-POWER_CONFIGS := antenna_quad_power riverbed_cpc_power
-POWER_VIEWS := $(addprefix $(POWER_LAYOUT)/riverbed_cpc/,riverbed_cpc.lef riverbed_cpc_slow.lib riverbed_cpc_typ.lib riverbed_cpc_fast.lib) \
+POWER_CONFIGS := antenna_quad_power riverbed_cpc_access
+POWER_VIEWS := $(addprefix $(POWER_LAYOUT)/riverbed_cpc_access/,riverbed_cpc.lef riverbed_cpc_slow.lib riverbed_cpc_typ.lib riverbed_cpc_fast.lib) \
 	$(POWER_LAYOUT)/antenna_quad_fill/gds_readback.rpt $(POWER_LAYOUT)/riverbed_cpc_fill/gds_readback.rpt
 
-.PHONY: power-source power-layout power-partition power-views frozen-start signoff-1.3 release-1.3 equivalence-power
+.PHONY: power-source power-layout power-access power-partition power-views frozen-start signoff-1.3 release-1.3 equivalence-power
 
-power-source: $(POWER_SOURCE)/applied
+power-source: $(POWER_SOURCE)/applied unmended-source
 
 # the bench's design file that a bench run writes into a copy is not one of its sources
 $(BUILD)/eco/power_inputs.sha: $(CASES_SOURCE)/applied FORCE
@@ -246,6 +253,13 @@ $(POWER_SOURCE)/applied: $(BUILD)/eco/power_inputs.sha
 
 power-layout: power-source frozen-start
 	$(power_make) layout-final fill-layout
+	mkdir -p $(POWER_RELEASE_LAYOUT)
+	ln -sfn ../layout/antenna_quad $(POWER_RELEASE_LAYOUT)/antenna_quad
+	ln -sfn ../layout/riverbed_cpc_access $(POWER_RELEASE_LAYOUT)/riverbed_cpc
+
+# release 1.5's changed top alone, ahead of its fill
+power-access: power-source frozen-start
+	$(power_make) access-layout
 
 # the partition alone, up to its timing views, ahead of the top
 power-partition: power-source frozen-start
@@ -314,15 +328,33 @@ bench-unmended: unmended-source $(UNMENDED_DIR)/design.json
 	done; \
 	test $$missed -eq 0
 
+# the frozen table of release 1.5's changed top against release 1.4's routed top, written from the
+# change stages' record and committed; the check refuses a build whose record differs from it
+ACCESS_FROZEN_TABLE := signoff/riverbed_cpc_access.frozen.toml
+ACCESS_FROZEN_ARGS = --start $(POWER_LAYOUT)/riverbed_cpc/final.def --start-netlist $(POWER_LAYOUT)/riverbed_cpc/final.v \
+	--new-flops 'u_ahb_slave.running*' --trees 'hclk tree' --target access-frozen-table \
+	$(POWER_LAYOUT)/riverbed_cpc_access/change.txt $(POWER_LAYOUT)/riverbed_cpc_access/change_repair.txt
+
+.PHONY: access-frozen-table access-frozen-check
+
+access-frozen-table: power-layout
+	python3 scripts/frozen_table.py $(ACCESS_FROZEN_ARGS) --out $(ACCESS_FROZEN_TABLE)
+
+access-frozen-check: power-layout
+	python3 scripts/frozen_table.py $(ACCESS_FROZEN_ARGS) --out $(POWER_LAYOUT)/riverbed_cpc_access/frozen.toml
+	cmp $(POWER_LAYOUT)/riverbed_cpc_access/frozen.toml $(ACCESS_FROZEN_TABLE) \
+		|| { echo "access-frozen-check: the change's record differs from $(ACCESS_FROZEN_TABLE)"; exit 1; }
+
 # the earliest stage of release 1.0's chain at each level, which holds the ports, pins and outline
 # that release 1.4 keeps
 frozen-start: $(QUAD)/1_floorplan.odb $(TOP)/1_floorplan.odb
 
-# the partition first, since the top's check of levels reads its report; the clock-gate checks and
-# the host-access tests run in the four-state bench, and the own checks and the generated tables on
-# the build
+# the changed top's record against its committed frozen table; then the partition first, since the
+# top's check of levels reads its report; the clock-gate checks and the host-access tests run in the
+# four-state bench, and the own checks and the generated tables on the build
 signoff: power-views frozen-start
 	status=0; \
+	$(MAKE) --no-print-directory access-frozen-check || status=1; \
 	for config in $(POWER_CONFIGS); do \
 		signoff run -j 8 signoff/$$config.toml || status=1; \
 	done; \
