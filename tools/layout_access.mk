@@ -1,6 +1,7 @@
 # release 1.5: the host-access mend as a functional ECO on release 1.4's routed top, which the
 # power build makes from release 1.4's sources; the mended RTL is release 1.5's patched copy, whose
-# folder the power build passes as ACCESS_SOURCE. The change stages are release 1.1's.
+# folder the power build passes as ACCESS_SOURCE. The change stages are release 1.1's, with the
+# slew and capacitance repair of their repair rounds kept to the change's nets.
 
 ACCESS_REGISTERS := eco/host_access.registers
 ACCESS_SOURCE ?= $(BUILD)/eco/power_src
@@ -12,7 +13,7 @@ ACCESS_SDC := $(ACCESS_SOURCE)/constraints/riverbed_cpc.func.sdc
 ACCESS_RTL = $$(ls $(ACCESS_SOURCE)/rtl/*.sv | LC_ALL=C sort)
 # the top's fill, whose parasitics the timing views are written from
 ACCESS_VIEW_PARASITICS ?= $(LAYOUT)/riverbed_cpc_fill
-ACCESS_ENV = LAYOUT_HOOKS=$(abspath $(LAYOUT_HOOKS)) LAYOUT_RESULTS=$(abspath $(ACCESS)) \
+ACCESS_ENV = LAYOUT_HOOKS=$(abspath $(LAYOUT_HOOKS)) LAYOUT_RESULTS=$(abspath $(ACCESS)) LAYOUT_REPAIR_SCOPE=change \
 	LAYOUT_NETLIST=$(abspath $(ACCESS_NETLIST)) LAYOUT_SDC=$(abspath $(ACCESS_SDC)) \
 	LAYOUT_PARTITION_VIEWS=$(abspath $(QUAD)) LAYOUT_START=$(abspath $(TOP)/final.odb) \
 	LAYOUT_CONES=$(abspath $(ACCESS)/cones.tcl)
@@ -46,8 +47,9 @@ $(ACCESS)/cones.tcl: $(ACCESS_NETLIST) $(TOP)/final.v $(ACCESS_REGISTERS) script
 		--prefix access --out $@.new
 	mv $@.new $@
 
+# this file too, since it sets the stages' environment
 ACCESS_SHARED = $(LAYOUT_COMMON) $(LAYOUT_HOOK_FILES) flow/riverbed_cpc/setup.tcl flow/riverbed_cpc/settings.tcl \
-	$(ACCESS_SDC) $(QUAD_VIEWS)
+	$(ACCESS_SDC) $(QUAD_VIEWS) tools/layout_access.mk
 
 $(ACCESS)/5_2_route.sha: $(ACCESS)/cones.tcl $(TOP)/final.odb FORCE
 	$(call refresh-stamp,$(ACCESS)/cones.tcl $(TOP)/final.odb flow/riverbed_cpc/change.tcl $(ACCESS_SHARED),$(LAYOUT_THREADS))
