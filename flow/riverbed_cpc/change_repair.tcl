@@ -61,6 +61,33 @@ proc hold_start_cells {} {
     return $held
 }
 
+# with LAYOUT_REPAIR_SCOPE=change, the slew and capacitance repair acts on the change's nets alone:
+# the nets that the change touched and those of the cells it added. Its margins are the layout's
+# (60% of the slew limit), so on a start whose power recovery left many nets near the limit it
+# would buffer hundreds of start nets and slow their paths. Timing repair acts on every net.
+set repair_scope [expr {[info exists ::env(LAYOUT_REPAIR_SCOPE)] ? $::env(LAYOUT_REPAIR_SCOPE) : "all"}]
+if {$repair_scope ni {all change}} {
+    error "change repair: LAYOUT_REPAIR_SCOPE is all or change, not $repair_scope"
+}
+
+proc hold_unchanged_nets {value} {
+    foreach net [[ord::get_db_block] getNets] {
+        if {[dict exists $::touched [$net getName]] || [$net isSpecial]} {
+            continue
+        }
+        set changed 0
+        foreach iterm [$net getITerms] {
+            if {[dict exists $::added [[$iterm getInst] getName]]} {
+                set changed 1
+                break
+            }
+        }
+        if {!$changed} {
+            $net setDoNotTouch $value
+        }
+    }
+}
+
 # rounds of repair on the extracted corners, as in the layout's own ECO stage; repairs act only
 # where the extracted timing misses, which is on the changed paths alone
 
@@ -84,7 +111,13 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     set held [hold_start_cells]
     hold_untouched 1
     global_route -start_incremental
+    if {$repair_scope eq "change"} {
+        hold_unchanged_nets 1
+    }
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    if {$repair_scope eq "change"} {
+        hold_unchanged_nets 0
+    }
     repair_timing -setup -setup_margin $routed_setup_margin
     repair_timing -hold -hold_margin $routed_hold_margin
     hold_untouched 0
