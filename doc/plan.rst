@@ -1675,6 +1675,36 @@ not part of release 1.4.
    ``build/power/layout/riverbed_cpc`` with ``--area 900 0 3300 310
    --scale 0.5``.
 
+Release 1.5 change
+~~~~~~~~~~~~~~~~~~
+
+Release 1.5 mends two rules of the interface reference (Crossing and
+ordering, and the reset table's ``hresetn`` row) in the top's configuration
+path. The configuration engine counts a table access that waits for the
+end of a window as busy, so that the symbol sequencer holds the next start
+behind it; and the AHB slave holds a read's crossing request off while
+``hresetn`` is low and in the first ``hclk`` cycle after, by one register
+that ``hresetn`` clears, and queues such a read. No port, partition or
+register of the map changes, and the partition keeps release 1.4's layout.
+
+The change is made as an ECO on release 1.4's routed top, as releases 1.1
+and 1.2 were made on release 1.0's. The power build makes release 1.4's
+layout from release 1.4's sources, the copy without
+``eco/host_access.patch``, and the change stages of release 1.1
+(``flow/riverbed_cpc/change.tcl`` and ``change_repair.tcl``) carry the
+mended RTL into its routed top: the RTL is synthesized with the same
+script, the fan-in cones of the registers whose next state differs
+(``eco/host_access.registers``: 170 registers of the symbol sequencer, the
+configuration engine, the crossing's payload and the slave's state) are
+copied into the routed database, the dead gates are swept, and the new
+register ``u_ahb_slave.running`` joins a leaf of the ``hclk`` tree and an
+``hclk`` scan chain. The repair rounds size and buffer the change's nets
+alone for slew and capacitance, and every net for timing. The clock tree
+stays release 1.4's, so the flat insertion stays within the limit; a top
+built again through the whole flow from the mended RTL reached the
+partition pins about 0.3 ns later and missed it. The top is then filled,
+and its timing views are written from its filled parasitics.
+
 Outline
 ~~~~~~~
 
