@@ -87,6 +87,8 @@ def main():
     parser.add_argument("--prefix", default="eco", help="prefix of the copied cells and nets, one for each change")
     parser.add_argument("--rewire", action="store_true",
                         help="rewire the start cell that drives a changed register, where it has the new driver's cell type")
+    parser.add_argument("--nearest-copy", action="store_true",
+                        help="of several start nets with one value, take the one behind the fewest buffers and inverters")
     parser.add_argument("--out", required=True)
     options = parser.parse_args()
     prefix = options.prefix
@@ -305,6 +307,25 @@ def main():
     start_value, start_drivers = simulator(start_synth)
     new_value, new_drivers = simulator(instances)
     equal_nets = {}
+
+    # buffers and inverters between a start net and the gate or register that makes its value; a
+    # broadcast's far copies lie behind many, and a cone that takes one of them draws a long wire
+    # back from the end of the broadcast and loads it
+    repeater_depths = {}
+
+    def repeater_depth(net):
+        depth = 0
+        seen = set()
+        while net in start_drivers and net not in seen:
+            seen.add(net)
+            cell, _ = start_drivers[net]
+            master, cell_links = start_synth[cell]
+            if not master.startswith(("sg13g2_buf_", "sg13g2_inv_", "sg13g2_dlygate")) or "A" not in cell_links:
+                break
+            depth += 1
+            net = cell_links["A"]
+        return depth
+
     for net in sorted(start_drivers):
         name, pin = start_drivers[net]
         master = start_synth[name][0]
@@ -313,7 +334,12 @@ def main():
             continue
         word = start_value(net)
         if word not in (0, full):
-            equal_nets.setdefault(word, net)
+            if options.nearest_copy:
+                repeater_depths[net] = repeater_depth(net)
+                if word not in equal_nets or repeater_depths[net] < repeater_depths[equal_nets[word]]:
+                    equal_nets[word] = net
+            else:
+                equal_nets.setdefault(word, net)
 
     start_loads = {}
     for cell, (master, cell_links) in start.items():
