@@ -44,7 +44,7 @@ $(ACCESS)/cones.tcl: $(ACCESS_NETLIST) $(TOP)/final.v $(ACCESS_REGISTERS) script
 	mkdir -p $(@D)
 	python3 scripts/eco_cones.py --netlist $(ACCESS_NETLIST) --start $(TOP)/final.v \
 		$(addprefix --liberty ,$(SLOW_LIBERTY) $(QUAD)/antenna_quad_slow.lib) --changed $(ACCESS_REGISTERS) \
-		--prefix access --out $@.new
+		--prefix access --nearest-copy --out $@.new
 	mv $@.new $@
 
 # this file too, since it sets the stages' environment
