@@ -414,10 +414,12 @@ def main():
             name, pin = drivers[net]
             found = ["net", net] if name in new_registers else ["pin", name, pin]
         else:
+            # with --nearest-copy a partition's or an SRAM's input pin is no kin: a broadcast reaches
+            # it at its far end
             kept = sorted((name, pin) for name, pin in loads.get(net, [])
                           if name in start and name not in copied_ends and pin != "CLK"
-                          and (is_register(name) or instances[name][0].startswith("RM_")
-                               or instances[name][0] == "antenna_quad"))
+                          and (is_register(name) or (not options.nearest_copy and (instances[name][0].startswith("RM_")
+                               or instances[name][0] == "antenna_quad"))))
             if kept:
                 # the nearest kin by name, which is placed beside it, so that a reset or enable
                 # leaf of another unit takes no load from across the strip
