@@ -52,6 +52,20 @@ riverbed_cpc,setup_slack_ns,0.116609
 riverbed_cpc,synth_cells,12233
 riverbed_cpc,timed_endpoints,16644
 riverbed_cpc,wire_length_um,3.7469e+06
+riverbed_cpc_access,bench_symbol_cycles,572
+riverbed_cpc_access,cell_area_um2,386086
+riverbed_cpc_access,core_area_um2,6.56923e+06
+riverbed_cpc_access,die_area_um2,6.61675e+06
+riverbed_cpc_access,excepted_endpoints,1206
+riverbed_cpc_access,exceptions,26
+riverbed_cpc_access,hold_slack_ns,0.095203
+riverbed_cpc_access,max_delays_ns,38
+riverbed_cpc_access,period_ns,8.47
+riverbed_cpc_access,power_mw,39.1009
+riverbed_cpc_access,setup_slack_ns,0.158588
+riverbed_cpc_access,synth_cells,12284
+riverbed_cpc_access,timed_endpoints,16862
+riverbed_cpc_access,wire_length_um,3.90157e+06
 riverbed_cpc_eco,bench_symbol_cycles,572
 riverbed_cpc_eco,cell_area_um2,380536
 riverbed_cpc_eco,core_area_um2,6.56923e+06
