@@ -344,7 +344,12 @@ simulator: ``make bench-host-access`` on release 1.5's sources, with the
 clock-gate checks, and ``make bench-unmended`` on the sources without the
 RTL patch, which passes only if both tests fail there (they fail with 59
 and 18 errors). Both targets are CI steps and part of ``make signoff``.
-Sign-off's bench runs release 1.4's twelve runs.
+Sign-off's bench runs release 1.4's twelve runs. The changed top's
+sign-off configuration, ``riverbed_cpc_access``, runs them on release
+1.5's RTL and its gate-level runs on the changed top's netlist, and its
+``equiv`` and ``rtl`` checks compare that netlist with release 1.5's RTL;
+in ``rtl``, 20 of its 11,191 compare points, the multiplier terms
+``u_cross_aiding.term[*]``, rest on random cycles, not on proof.
 
 Known weaknesses
 ----------------
