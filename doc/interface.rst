@@ -430,14 +430,19 @@ Every address but ``ID`` and ``STATUS`` is behind a crossing into the
   outside a processing window, which lasts from a start to the last report
   word of that symbol written into the queue (565 cycles from a start to
   the earliest next start). An access that arrives during a window waits
-  for its end and is carried out before the next symbol's start. A table
-  read can therefore hold the bus for up to 800 ``clk`` cycles; a table
-  write is posted and delays only the next crossing access.
-* A start that is due at the end of a window waits for the one table
-  access that arrived during the window, and a stream of table accesses
-  never holds a start long enough to drop a symbol. Outside a window, a
-  table access and a start that reach the ``clk`` side within two cycles of
-  each other are made in either order.
+  for its end and is carried out before the next symbol's start, whether
+  the engine already holds it or it waits behind another access in the
+  crossing. A table read can therefore hold the bus for up to 800 ``clk``
+  cycles; a table write is posted and delays only the next crossing access.
+* A start that is due at the end of a window waits for at most two table
+  accesses: the one that the crossing took during the window and the one
+  that waited behind it. The second reaches the ``clk`` side once the
+  crossing's handshake for the first has returned, up to 32 cycles after
+  the first is made. An access that the host shows after the window has
+  ended may go after the start, so a stream of table accesses never holds
+  a start long enough to drop a symbol. Outside a window, a table access and
+  a start that reach the ``clk`` side within two cycles of each other are
+  made in either order.
 * Gains and track enables are copied to shadows at each start. A register
   write applied in the ``clk`` domain before a start is used for that whole
   symbol; one applied after it is used from the next start. The order

@@ -1705,6 +1705,39 @@ built again through the whole flow from the mended RTL reached the
 partition pins about 0.3 ns later and missed it. The top is then filled,
 and its timing views are written from its filled parasitics.
 
+Release 1.6 change
+~~~~~~~~~~~~~~~~~~
+
+Release 1.6 extends the first mend of release 1.5 to an access that waits
+behind another in the crossing. The crossing holds one request at a time, so
+a transfer that the host shows during a window behind a posted table write
+raises its request only once the write's handshake has returned, about 20
+cycles after the engine makes the write. The sequencer had taken the next
+start by then, and a read waited for that symbol's window too.
+
+The AHB slave now marks a transfer that waits for the crossing while it sees
+a window, through a two-stage synchronizer of the sequencer's ``window`` into
+``hclk`` (``u_ahb_crossing.u_window_sync``). It raises ``host_hold`` from
+then until three ``hclk`` edges after the transfer's own request is taken,
+and a second synchronizer (``u_ahb_crossing.u_hold_sync``) brings it into
+``clk``. The configuration engine counts as busy both that hold and a request
+that the crossing holds but the engine has not yet taken, so the sequencer
+holds the start until the marked transfer has reached the engine, whose
+waiting state then holds it as before. ``host_hold`` falls 40 ns after the
+transfer's request rises, and the request is seen in ``clk`` at most about
+34 ns after it rises, so the two overlap at every phase of the clocks. A
+transfer that the host shows after the window has ended is not marked, so a
+stream of accesses holds each start for at most two accesses and one
+handshake. No port, partition or register of the map changes.
+
+The change is made as an ECO on release 1.5's routed top with release 1.5's
+change stages. The cones of the 82 symbol sequencer registers whose next
+state differs (``eco/table_order.registers``) are copied in, and the eight
+new registers join leaves of their own clock's tree and a scan chain of that
+clock: the two stages of the hold synchronizer on ``clk``, and the two of the
+window synchronizer and four slave registers on ``hclk``. Both trees
+otherwise stay release 1.5's.
+
 Outline
 ~~~~~~~
 
