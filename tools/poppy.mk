@@ -110,21 +110,29 @@ bench-faults-pickup: pickup-source
 		POPPY_DIR=$(BUILD)/bench_pickup/poppy FAULTS_SOURCE=$(PICKUP_SOURCE) FAULTS_DIR=$(BUILD)/bench_pickup/faults \
 		UNBROKEN_PLUSARGS= FAULTS_OWN_FIGURE=1
 
-# release 1.4's sources, every run with the clock-gate checks of its bench patch
-.PHONY: bench-four-state-power
+# release 1.5's and release 1.6's sources, every run with the clock-gate checks of their bench patch
+.PHONY: bench-four-state-power bench-four-state-order
 
 bench-four-state-power: power-source
 	$(MAKE) --no-print-directory bench-four-state BENCH_DESIGN=designs/riverbed_cpc_power.json \
 		BENCH_INC=$(POWER_SOURCE)/tb POPPY_DIR=$(BUILD)/bench_power/poppy POPPY_DEFINES=-DGATE_CHECKS
 
-# the host-access tests on release 1.5's sources with the clock-gate checks, and on the sources
-# without their RTL patch; the Makefile gives the copies and design files
-.PHONY: bench-host-access bench-unmended-runs
+bench-four-state-order: power-source
+	$(MAKE) --no-print-directory bench-four-state BENCH_DESIGN=designs/riverbed_cpc_order.json \
+		BENCH_INC=$(ORDER_SOURCE)/tb POPPY_DIR=$(BUILD)/bench_order/poppy POPPY_DEFINES=-DGATE_CHECKS
+
+# the host-access tests on release 1.6's sources with the clock-gate checks, on release 1.4's RTL
+# and on release 1.5's RTL; the Makefile gives the copies and design files
+.PHONY: bench-host-access bench-unmended-runs bench-before-order-runs
 
 bench-host-access:
 	$(MAKE) --no-print-directory bench-four-state BENCH_DESIGN=$(HOST_ACCESS_DIR)/design.json \
-		BENCH_INC=$(POWER_SOURCE)/tb POPPY_DIR=$(HOST_ACCESS_DIR)/poppy POPPY_DEFINES="-DGATE_CHECKS -DHOST_ACCESS_CASES"
+		BENCH_INC=$(ORDER_SOURCE)/tb POPPY_DIR=$(HOST_ACCESS_DIR)/poppy POPPY_DEFINES="-DGATE_CHECKS -DHOST_ACCESS_CASES"
 
 bench-unmended-runs:
 	$(MAKE) --no-print-directory bench-four-state BENCH_DESIGN=$(UNMENDED_DIR)/design.json \
 		BENCH_INC=$(UNMENDED_SOURCE)/tb POPPY_DIR=$(UNMENDED_DIR)/poppy POPPY_DEFINES=-DHOST_ACCESS_CASES
+
+bench-before-order-runs:
+	$(MAKE) --no-print-directory bench-four-state BENCH_DESIGN=$(BEFORE_ORDER_DIR)/design.json \
+		BENCH_INC=$(BEFORE_ORDER_SOURCE)/tb POPPY_DIR=$(BEFORE_ORDER_DIR)/poppy POPPY_DEFINES="-DGATE_CHECKS -DHOST_ACCESS_CASES"
