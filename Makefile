@@ -40,9 +40,9 @@ equivalence-placed: $(EQUIVALENCE_PLACED)
 CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
 
 # release 1.3's filled levels, whose sources are release 1.0's partition and release 1.2's top, and
-# release 1.4's, from the gated copy; the configurations of releases 1.0 to 1.2 are judged on the
-# same sources by release 1.3's
-CI_CONFIGS := antenna_quad_fill riverbed_cpc_fill antenna_quad_power riverbed_cpc_access
+# release 1.6's, the gated partition and the top with both host-access mends; the configurations of
+# releases 1.0 to 1.2 are judged on the same sources by release 1.3's
+CI_CONFIGS := antenna_quad_fill riverbed_cpc_fill antenna_quad_power riverbed_cpc_order
 
 signoff-ci: change-source fix-source power-source
 	mkdir -p $(BUILD)/signoff-ci
@@ -213,32 +213,39 @@ bench-all-pickup:
 #
 # release 1.5: release 1.4's layout, which the power build makes from release 1.4's sources (the
 # copy without the host-access patch), and the host-access mend as a functional ECO on its routed
-# top (tools/layout_access.mk); the top's fill, views, checks and tables are those of the changed top
+# top (tools/layout_access.mk)
+#
+# release 1.6: the table-order mend as a functional ECO on release 1.5's routed top
+# (tools/layout_order.mk), from a copy of release 1.5's sources with the order patches; the top's
+# fill, views, checks and tables are those of release 1.6's top
 POWER_PATCHES := $(wildcard eco/reset_pickup.patch eco/power_gating.patch eco/gate_checks.patch \
 	eco/host_access_cases.patch eco/host_access.patch)
 POWER_SOURCE := $(BUILD)/eco/power_src
+# release 1.6's sources: release 1.5's copy with the order patches, of its testbench and its RTL
+ORDER_PATCHES := $(wildcard eco/table_order_cases.patch eco/table_order.patch)
+ORDER_SOURCE := $(BUILD)/eco/order_src
 POWER_BUILD := $(BUILD)/power
 POWER_LAYOUT := $(POWER_BUILD)/layout
 # both levels as sign-off and the own checks read them: the partition and the changed top
 POWER_RELEASE_LAYOUT := $(POWER_BUILD)/release_layout
 POWER_SETTINGS = BUILD=$(POWER_BUILD) RTL_FILES="$$(ls $(UNMENDED_SOURCE)/rtl/*.sv | LC_ALL=C sort | tr '\n' ' ')" \
 	QUAD_SDC=$(POWER_SOURCE)/constraints/antenna_quad.func.sdc TOP_SDC=$(POWER_SOURCE)/constraints/riverbed_cpc.func.sdc \
-	QUAD_ROUTED_STAGE=5_4_power TOP_ROUTED_STAGE=5_4_power ACCESS_SOURCE=$(POWER_SOURCE) \
+	QUAD_ROUTED_STAGE=5_4_power TOP_ROUTED_STAGE=5_4_power ACCESS_SOURCE=$(POWER_SOURCE) ORDER_SOURCE=$(ORDER_SOURCE) \
 	QUAD_VIEW_PARASITICS=$(POWER_LAYOUT)/antenna_quad_fill TOP_VIEW_PARASITICS=$(POWER_LAYOUT)/riverbed_cpc_fill \
-	FILL_TOP_START=$(POWER_LAYOUT)/riverbed_cpc_access HANDOFF_TOP=$(POWER_LAYOUT)/riverbed_cpc_access \
-	HANDOFF_CONSTRAINTS=$(POWER_SOURCE)/constraints CHECK_CONSTRAINTS=$(POWER_SOURCE)/constraints \
-	CHECK_DESIGN_FILE=designs/riverbed_cpc_power.json BUDGET_SIGNOFF=$(BUILD)/signoff/antenna_quad_power \
+	FILL_TOP_START=$(POWER_LAYOUT)/riverbed_cpc_order HANDOFF_TOP=$(POWER_LAYOUT)/riverbed_cpc_order \
+	HANDOFF_CONSTRAINTS=$(ORDER_SOURCE)/constraints CHECK_CONSTRAINTS=$(ORDER_SOURCE)/constraints \
+	CHECK_DESIGN_FILE=designs/riverbed_cpc_order.json BUDGET_SIGNOFF=$(BUILD)/signoff/antenna_quad_power \
 	QUAD_PINS_FROM=$(QUAD)/1_floorplan.def TOP_PINS_FROM=$(TOP)/1_floorplan.def \
 	CHECK_LAYOUT=$(abspath $(POWER_RELEASE_LAYOUT)) RELEASE_LAYOUT=$(POWER_RELEASE_LAYOUT) \
-	PATHS_RECORDED_AS="antenna_quad=antenna_quad_power riverbed_cpc=riverbed_cpc_access"
+	PATHS_RECORDED_AS="antenna_quad=antenna_quad_power riverbed_cpc=riverbed_cpc_order"
 power_make = $(MAKE) --no-print-directory $(POWER_SETTINGS)
-POWER_CONFIGS := antenna_quad_power riverbed_cpc_access
-POWER_VIEWS := $(addprefix $(POWER_LAYOUT)/riverbed_cpc_access/,riverbed_cpc.lef riverbed_cpc_slow.lib riverbed_cpc_typ.lib riverbed_cpc_fast.lib) \
+POWER_CONFIGS := antenna_quad_power riverbed_cpc_order
+POWER_VIEWS := $(addprefix $(POWER_LAYOUT)/riverbed_cpc_order/,riverbed_cpc.lef riverbed_cpc_slow.lib riverbed_cpc_typ.lib riverbed_cpc_fast.lib) \
 	$(POWER_LAYOUT)/antenna_quad_fill/gds_readback.rpt $(POWER_LAYOUT)/riverbed_cpc_fill/gds_readback.rpt
 
-.PHONY: power-source power-layout power-access power-partition power-views frozen-start signoff-1.3 release-1.3 equivalence-power
+.PHONY: power-source power-layout power-access power-order power-partition power-views frozen-start signoff-1.3 release-1.3 equivalence-power
 
-power-source: $(POWER_SOURCE)/applied unmended-source
+power-source: $(POWER_SOURCE)/applied unmended-source $(ORDER_SOURCE)/applied
 
 # the bench's design file that a bench run writes into a copy is not one of its sources
 $(BUILD)/eco/power_inputs.sha: $(CASES_SOURCE)/applied FORCE
@@ -251,15 +258,28 @@ $(POWER_SOURCE)/applied: $(BUILD)/eco/power_inputs.sha
 	for patch in $(POWER_PATCHES); do patch -p1 -s -d $(POWER_SOURCE) < $$patch; done
 	touch $@
 
+$(BUILD)/eco/order_inputs.sha: $(POWER_SOURCE)/applied FORCE
+	$(call refresh-stamp,$$(find $(POWER_SOURCE) -type f -not -name applied -not -name bench.json | LC_ALL=C sort) $(ORDER_PATCHES),)
+
+$(ORDER_SOURCE)/applied: $(BUILD)/eco/order_inputs.sha
+	rm -rf $(ORDER_SOURCE)
+	mkdir -p $(ORDER_SOURCE)
+	cp -r $(addprefix $(POWER_SOURCE)/,$(CHANGE_FOLDERS)) $(ORDER_SOURCE)/
+	for patch in $(ORDER_PATCHES); do patch -p1 -s -d $(ORDER_SOURCE) < $$patch; done
+	touch $@
+
 power-layout: power-source frozen-start
-	$(power_make) layout-final fill-layout
+	$(power_make) layout-final order-layout fill-layout
 	mkdir -p $(POWER_RELEASE_LAYOUT)
 	ln -sfn ../layout/antenna_quad $(POWER_RELEASE_LAYOUT)/antenna_quad
-	ln -sfn ../layout/riverbed_cpc_access $(POWER_RELEASE_LAYOUT)/riverbed_cpc
+	ln -sfn ../layout/riverbed_cpc_order $(POWER_RELEASE_LAYOUT)/riverbed_cpc
 
-# release 1.5's changed top alone, ahead of its fill
+# release 1.5's changed top alone, and release 1.6's, ahead of the fill
 power-access: power-source frozen-start
 	$(power_make) access-layout
+
+power-order: power-source frozen-start
+	$(power_make) order-layout
 
 # the partition alone, up to its timing views, ahead of the top
 power-partition: power-source frozen-start
@@ -272,8 +292,9 @@ equivalence-power: power-layout
 	$(MAKE) --no-print-directory $(EQUIVALENCE_POWER)
 
 # The host-access tests, table_order and host_reset_payload, build only under HOST_ACCESS_CASES and
-# run in the four-state simulator: bench-host-access on release 1.5's sources, with the clock-gate
-# checks, and bench-unmended on the sources without their RTL patch, where both must fail. The
+# run in the four-state simulator: bench-host-access on release 1.6's sources, with the clock-gate
+# checks; bench-unmended on release 1.4's RTL with release 1.5's tests, where both must fail; and
+# bench-before-order on release 1.5's RTL with release 1.6's tests, where table_order must fail. The
 # Verilator build of tb/bench.mk spends over an hour on the bench's one large process with them.
 HOST_ACCESS_RUNS := table_order host_reset_payload
 HOST_ACCESS_DIR := $(BUILD)/bench_host_access
@@ -281,19 +302,19 @@ UNMENDED_PATCHES := $(filter-out eco/host_access.patch,$(POWER_PATCHES))
 UNMENDED_SOURCE := $(BUILD)/eco/unmended_src
 UNMENDED_DIR := $(BUILD)/bench_unmended
 
-# a design file of release 1.5 whose runs are the host-access tests, with its paths in folder $1
+# a design file of release 1.6 whose runs are the host-access tests, with its paths in folder $1
 define host-access-design
 mkdir -p $(@D)
 python3 -c "import json, sys; d = json.load(open(sys.argv[1])); \
 	d['bench']['plusargs'] = ['+test=%s +seed=%d' % (run, 13 + k) for k, run in enumerate(sys.argv[3].split())]; \
-	json.dump(d, open(sys.argv[2], 'w'), indent=2)" designs/riverbed_cpc_power.json $@ "$(HOST_ACCESS_RUNS)"
-sed -i 's|build/eco/power_src/|$1/|g' $@
+	json.dump(d, open(sys.argv[2], 'w'), indent=2)" designs/riverbed_cpc_order.json $@ "$(HOST_ACCESS_RUNS)"
+sed -i 's|build/eco/order_src/|$1/|g' $@
 endef
 
-.PHONY: bench-host-access unmended-source bench-unmended bench-unmended-runs
+.PHONY: bench-host-access unmended-source bench-unmended bench-unmended-runs before-order-source bench-before-order bench-before-order-runs
 
-$(HOST_ACCESS_DIR)/design.json: designs/riverbed_cpc_power.json Makefile
-	$(call host-access-design,$(POWER_SOURCE))
+$(HOST_ACCESS_DIR)/design.json: designs/riverbed_cpc_order.json Makefile
+	$(call host-access-design,$(ORDER_SOURCE))
 
 # the four-state runs of both targets are in the simulator's make include
 bench-host-access: power-source $(HOST_ACCESS_DIR)/design.json
@@ -310,7 +331,7 @@ $(UNMENDED_SOURCE)/applied: $(BUILD)/eco/unmended_inputs.sha
 	for patch in $(UNMENDED_PATCHES); do patch -p1 -s -d $(UNMENDED_SOURCE) < $$patch; done
 	touch $@
 
-$(UNMENDED_DIR)/design.json: designs/riverbed_cpc_power.json Makefile
+$(UNMENDED_DIR)/design.json: designs/riverbed_cpc_order.json Makefile
 	$(call host-access-design,$(UNMENDED_SOURCE))
 
 bench-unmended-runs: unmended-source $(UNMENDED_DIR)/design.json
@@ -327,6 +348,39 @@ bench-unmended: unmended-source $(UNMENDED_DIR)/design.json
 		fi; \
 	done; \
 	test $$missed -eq 0
+
+# release 1.6's tests on release 1.5's RTL: the write-then-read cases of table_order must fail there
+BEFORE_ORDER_SOURCE := $(BUILD)/eco/before_order_src
+BEFORE_ORDER_DIR := $(BUILD)/bench_before_order
+BEFORE_ORDER_PATCHES := $(filter-out eco/table_order.patch,$(ORDER_PATCHES))
+
+before-order-source: $(BEFORE_ORDER_SOURCE)/applied
+
+$(BUILD)/eco/before_order_inputs.sha: $(POWER_SOURCE)/applied FORCE
+	$(call refresh-stamp,$$(find $(POWER_SOURCE) -type f -not -name applied -not -name bench.json | LC_ALL=C sort) $(BEFORE_ORDER_PATCHES),)
+
+$(BEFORE_ORDER_SOURCE)/applied: $(BUILD)/eco/before_order_inputs.sha
+	rm -rf $(BEFORE_ORDER_SOURCE)
+	mkdir -p $(BEFORE_ORDER_SOURCE)
+	cp -r $(addprefix $(POWER_SOURCE)/,$(CHANGE_FOLDERS)) $(BEFORE_ORDER_SOURCE)/
+	for patch in $(BEFORE_ORDER_PATCHES); do patch -p1 -s -d $(BEFORE_ORDER_SOURCE) < $$patch; done
+	touch $@
+
+$(BEFORE_ORDER_DIR)/design.json: designs/riverbed_cpc_order.json Makefile
+	$(call host-access-design,$(BEFORE_ORDER_SOURCE))
+
+bench-before-order-runs: before-order-source $(BEFORE_ORDER_DIR)/design.json
+
+# the target fails unless table_order fails on its write-then-read cases
+bench-before-order: before-order-source $(BEFORE_ORDER_DIR)/design.json
+	$(MAKE) --no-print-directory bench-before-order-runs > $(BEFORE_ORDER_DIR)/four_state.log 2>&1 || true
+	@log=$$(ls $(BEFORE_ORDER_DIR)/poppy/runs/test=table_order,*.log); \
+	if grep -q -E "^four-state: test=table_order,seed=[0-9]+ FAILED" $(BEFORE_ORDER_DIR)/four_state.log \
+			&& grep -q -E "table_order: [1-9][0-9]* of [0-9]+ write-then-read cases failed" $$log; then \
+		grep -h -E "table_order: [0-9]+ of [0-9]+ write-then-read cases failed" $$log | sed 's/^/bench-before-order: /'; \
+	else \
+		echo "bench-before-order: table_order was not seen to fail its write-then-read cases ($$log)"; exit 1; \
+	fi
 
 # the frozen table of release 1.5's changed top against release 1.4's routed top, written from the
 # change stages' record and committed; the check refuses a build whose record differs from it
@@ -345,21 +399,42 @@ access-frozen-check: power-layout
 	cmp $(POWER_LAYOUT)/riverbed_cpc_access/frozen.toml $(ACCESS_FROZEN_TABLE) \
 		|| { echo "access-frozen-check: the change's record differs from $(ACCESS_FROZEN_TABLE)"; exit 1; }
 
+# the same for release 1.6's top against release 1.5's routed top
+ORDER_FROZEN_TABLE := signoff/riverbed_cpc_order.frozen.toml
+ORDER_FROZEN_ARGS = --start $(POWER_LAYOUT)/riverbed_cpc_access/final.def --start-netlist $(POWER_LAYOUT)/riverbed_cpc_access/final.v \
+	--new-flops 'u_ahb_slave.held_over*' --new-flops 'u_ahb_slave.hand_over*' --new-flops 'u_ahb_slave.host_hold*' \
+	--new-flops 'u_ahb_crossing.u_window_sync.*' --new-flops 'u_ahb_crossing.u_hold_sync.*' \
+	--trees 'clk and hclk trees' --target order-frozen-table \
+	$(POWER_LAYOUT)/riverbed_cpc_order/change.txt $(POWER_LAYOUT)/riverbed_cpc_order/change_repair.txt
+
+.PHONY: order-frozen-table order-frozen-check
+
+order-frozen-table: power-layout
+	python3 scripts/frozen_table.py $(ORDER_FROZEN_ARGS) --out $(ORDER_FROZEN_TABLE)
+
+order-frozen-check: power-layout
+	python3 scripts/frozen_table.py $(ORDER_FROZEN_ARGS) --out $(POWER_LAYOUT)/riverbed_cpc_order/frozen.toml
+	cmp $(POWER_LAYOUT)/riverbed_cpc_order/frozen.toml $(ORDER_FROZEN_TABLE) \
+		|| { echo "order-frozen-check: the change's record differs from $(ORDER_FROZEN_TABLE)"; exit 1; }
+
 # the earliest stage of release 1.0's chain at each level, which holds the ports, pins and outline
 # that release 1.4 keeps
 frozen-start: $(QUAD)/1_floorplan.odb $(TOP)/1_floorplan.odb
 
-# the changed top's record against its committed frozen table; then the partition first, since the
-# top's check of levels reads its report; the clock-gate checks and the host-access tests run in the
-# four-state bench, and the own checks and the generated tables on the build
+# both changed tops' records against their committed frozen tables; then the partition first, since
+# the top's check of levels reads its report; the clock-gate checks and the host-access tests run in
+# the four-state bench, and the own checks and the generated tables on the build
 signoff: power-views frozen-start
 	status=0; \
 	$(MAKE) --no-print-directory access-frozen-check || status=1; \
+	$(MAKE) --no-print-directory order-frozen-check || status=1; \
 	for config in $(POWER_CONFIGS); do \
 		signoff run -j 8 signoff/$$config.toml || status=1; \
 	done; \
-	$(MAKE) --no-print-directory bench-four-state-power || status=1; \
+	$(MAKE) --no-print-directory bench-four-state-order || status=1; \
 	$(MAKE) --no-print-directory bench-host-access || status=1; \
+	$(MAKE) --no-print-directory bench-before-order || status=1; \
+	$(MAKE) --no-print-directory bench-unmended || status=1; \
 	$(power_make) own-checks || status=1; \
 	$(power_make) handoff-tables || status=1; \
 	exit $$status
@@ -414,7 +489,8 @@ $(TOP_FILL)/gds_readback.rpt: $(TOP_FILL)/final.gds $(TOP_FILL)/final.def $(QUAD
 		--count antenna_quad=4 --count 'RM_IHPSG13_1P_*_bist=14' --reference $(KIT_GDS) $(QUAD_FILL)/final.gds --report $@
 
 # every step that CI runs, in order; each runs even if an earlier one failed
-CI_STEPS := check-tools signoff-ci bench-four-state-power bench-host-access bench-unmended synth place-ci equivalence-placed early check-floorplan
+CI_STEPS := check-tools signoff-ci bench-four-state-order bench-host-access bench-unmended bench-before-order synth place-ci \
+	equivalence-placed early check-floorplan
 
 ci:
 	@passed=0; failed=0; \

@@ -11,17 +11,20 @@ Views
 -----
 
 ``make views`` writes the hand-off views of release 1.3 and ``make
-power-views`` those of release 1.5 from the committed sources; neither is
-kept in the repository. The views of release 1.5 are the filled GDS, DEF
+power-views`` those of release 1.6 from the committed sources; neither is
+kept in the repository. The views of release 1.6 are the filled GDS, DEF
 and parasitics under ``build/power/layout/riverbed_cpc_fill/``, and the
 abstract, timing views, netlist and constraints under
-``build/power/layout/riverbed_cpc_access/``, the changed top, with the same
-checks as in the table below; ``build/power/layout/riverbed_cpc/`` then
-holds release 1.4's top, the start of the change. The timing views of
-release 1.5 are written from the filled parasitics, each corner in a
-session of its own, and the top's sign-off reads the partition's views
-written the same way. Release 1.4's views are those of run C8 of commit
-``2d77a78``, where ``make power-views`` wrote them under
+``build/power/layout/riverbed_cpc_order/``, the changed top, with the same
+checks as in the table below. In that build
+``build/power/layout/riverbed_cpc_access/`` holds release 1.5's top, the
+start of the change, and ``build/power/layout/riverbed_cpc/`` release 1.4's,
+the start of release 1.5's. The timing views of release 1.6 are written
+from the filled parasitics, each corner in a session of its own, and the
+top's sign-off reads the partition's views written the same way. Release
+1.5's views are those of run C11 of commit ``af741c2``, and release 1.4's
+those of run C8 of commit ``2d77a78``, where ``make power-views`` wrote
+them under ``build/power/layout/riverbed_cpc_access/`` and
 ``build/power/layout/riverbed_cpc/``. The filled GDS is
 written without dates, so two builds of one commit give the same bytes.
 The views of release 1.3 are the filled GDS, DEF and parasitics under

@@ -75,16 +75,21 @@ when every check held. The partition is tested where it stands, as
      - each reset alone and both together at their minimum lengths across
        table writes, a register write and a crossing read between clocks,
        judged against the reset table (section Release 1.2)
-   * - ``table_order`` (release 1.5, four-state simulator)
+   * - ``table_order`` (releases 1.5 and 1.6, four-state simulator)
      - interface reference, Crossing and ordering: symbol B complete on all
        ports before A's window ends, with a ``CALIBRATION`` read, a
        ``LOOP_STATE`` read or write, a read then a write, or two writes,
        posted 10 to 538 cycles after A completes; every read answered
-       before B's first report and within 800 cycles, B using the written
-       word, and B starting at most 8 cycles later than with no access.
-       Then ten symbols, each complete 12 to 40 cycles before the previous
-       window ends, with a read in the first window and table writes back
-       to back: every symbol starts and none is dropped
+       before B's first report and within 800 cycles, B using every word
+       written in A's window, and B starting at most 8 cycles later than
+       with no access, or 48 with two accesses and a handshake. Then ten
+       write-then-read cases, a table write and a ``CALIBRATION`` or
+       ``LOOP_STATE`` read back to back at S+108 to S+438, judged the same
+       way. Then ten symbols, each complete 12 to 40 cycles before the
+       previous window ends, with a read in the first window and table
+       writes back to back: every symbol starts, none is dropped, and each
+       write is used from the symbol that the rule gives (either side of a
+       start for a write shown within 8 cycles of it)
    * - ``host_reset_payload`` (release 1.5, four-state simulator)
      - interface reference, Resets, ``hresetn`` low: a posted write with
        the next read queued and the following address phase held while
@@ -350,6 +355,24 @@ sign-off configuration, ``riverbed_cpc_access``, runs them on release
 ``equiv`` and ``rtl`` checks compare that netlist with release 1.5's RTL;
 in ``rtl``, 20 of its 11,191 compare points, the multiplier terms
 ``u_cross_aiding.term[*]``, rest on random cycles, not on proof.
+
+Release 1.6
+-----------
+
+Release 1.6 adds ``eco/table_order_cases.patch`` (the write-then-read cases
+of ``table_order`` and its corrected two-access expectations) and the RTL
+patch ``eco/table_order.patch`` to release 1.5's sources
+(``build/eco/order_src``). ``make bench-host-access`` runs both host-access
+tests on release 1.6's sources, and ``make bench-before-order`` runs
+release 1.6's tests on release 1.5's RTL, where it passes only if
+``table_order`` fails its write-then-read cases (all ten fail there, holding
+the bus for up to 1,039 cycles). It was seen to refuse the mended RTL, on
+which those cases pass. ``make bench-unmended`` stays on release 1.4's RTL
+with release 1.5's tests. ``make bench-four-state-order`` runs the twelve
+runs of the bench on release 1.6's sources with the clock-gate checks.
+All four targets are CI steps and part of ``make signoff``. The top's
+sign-off configuration, ``riverbed_cpc_order``, runs sign-off's bench on
+release 1.6's RTL and compares the changed top's netlist with it.
 
 Known weaknesses
 ----------------
