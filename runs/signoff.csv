@@ -108,6 +108,20 @@ riverbed_cpc_fix,setup_slack_ns,0.104432
 riverbed_cpc_fix,synth_cells,12335
 riverbed_cpc_fix,timed_endpoints,16756
 riverbed_cpc_fix,wire_length_um,3.83135e+06
+riverbed_cpc_order,bench_symbol_cycles,572
+riverbed_cpc_order,cell_area_um2,386857
+riverbed_cpc_order,core_area_um2,6.56923e+06
+riverbed_cpc_order,die_area_um2,6.61675e+06
+riverbed_cpc_order,excepted_endpoints,1214
+riverbed_cpc_order,exceptions,26
+riverbed_cpc_order,hold_slack_ns,0.095757
+riverbed_cpc_order,max_delays_ns,38
+riverbed_cpc_order,period_ns,8.47
+riverbed_cpc_order,power_mw,39.1142
+riverbed_cpc_order,setup_slack_ns,0.011389
+riverbed_cpc_order,synth_cells,12258
+riverbed_cpc_order,timed_endpoints,16910
+riverbed_cpc_order,wire_length_um,3.8818e+06
 riverbed_cpc_power,bench_symbol_cycles,572
 riverbed_cpc_power,cell_area_um2,384693
 riverbed_cpc_power,core_area_um2,6.56923e+06
