@@ -79,6 +79,39 @@ with its reason.
 The partition's own views (GDS, LEF, Liberty, netlist, parasitics) lie
 under ``build/layout/antenna_quad/``. The chip does not need them.
 
+Release 1.6 against release 1.5
+-------------------------------
+
+Release 1.6 changes the order of a table access and the next symbol's start
+(interface reference, Crossing and ordering) and nothing else that the chip
+sees. Ports, pins, pin order and outline are release 1.5's, which kept
+release 1.4's (sign-off ``frozen`` against release 1.5's routed top), and
+the partition is unchanged. The top's LEF, timing views, netlist,
+parasitics and handed-over SDC are new files. The SDC adds two crossing
+exceptions of the same kind as the request and acknowledge synchronizers:
+a maximum delay of 8 ns and no hold check into the first stages of
+``u_ahb_crossing.u_hold_sync`` (from ``hclk``) and
+``u_ahb_crossing.u_window_sync`` (from ``clk``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - What the chip sees
+     - Release 1.5
+     - Release 1.6
+   * - workload power, typical corner
+     - 39.10 mW
+     - 39.11 mW
+   * - clock insertion at the latest register or SRAM pin, slow and fast
+     - 4.963 and 2.016 ns
+     - 4.967 and 2.017 ns
+   * - flat setup slow and hold fast, on the filled parasitics
+     - +0.096 and +0.032 ns
+     - +0.220 and +0.032 ns
+   * - top setup at sign-off, slow corner
+     - +0.159 ns
+     - +0.011 ns
+
 Release 1.4 against release 1.3
 -------------------------------
 

@@ -372,7 +372,12 @@ with release 1.5's tests. ``make bench-four-state-order`` runs the twelve
 runs of the bench on release 1.6's sources with the clock-gate checks.
 All four targets are CI steps and part of ``make signoff``. The top's
 sign-off configuration, ``riverbed_cpc_order``, runs sign-off's bench on
-release 1.6's RTL and compares the changed top's netlist with it.
+release 1.6's RTL and its gate-level runs on the changed top's netlist,
+and its ``equiv`` and ``rtl`` checks compare that netlist with release
+1.6's RTL; in ``rtl``, 20 of its 11,215 compare points, the multiplier
+terms ``u_cross_aiding.term[*]``, rest on random cycles, not on proof (run
+C12). The top's mutant run left one new survivor, the hold synchronizer's
+output never reset, which no port sequence shows (``runs/mutants.rst``).
 
 Known weaknesses
 ----------------

@@ -80,3 +80,23 @@ after it, so both values agree when the core side starts to read it.
 Each of the four was also applied by hand to a scratch copy of the RTL, and
 every run still passed, which agrees with the reasoning but does not prove
 it.
+
+Release 1.6
+-----------
+
+The top's sign-off run of release 1.6 (W12, ``riverbed_cpc_order``) caught
+28 of 30 mutants of the whole draw and 20 of 20 in control logic. One
+survivor is release 1.4's prefetch gate term (``!reset_n`` inverted in
+``u_quad2.u_predictor.u_prefetch_gate``), which has no check yet. The other
+is new:
+
+``rtl/sync_bit.sv:10``, the output of the hold synchronizer
+(``u_ahb_crossing.u_hold_sync.out``) never reset. Its first stage is held
+at 0 while the core reset is low. In functional mode the core reset is a
+register of the reset pipe that stays low for at least one whole ``clk``
+cycle, so the output takes that 0 at an edge inside every core reset, and
+both versions leave the reset with the same value. Only the symbol
+sequencer reads it, and the sequencer is in reset until then. The mutant was applied by hand to a
+scratch copy of release 1.6's RTL, and the twelve bench runs and both
+host-access tests in the four-state simulator all still passed, which agrees
+with the reasoning but does not prove it.
