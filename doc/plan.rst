@@ -176,8 +176,9 @@ symbol apart.
 A start or a drop acts on the partition's newest full bank. The top's flag
 and the partition's pending bank always name the same bank, because a newer
 bank needs 512 cycles to fill: a pending flag lives at most 256 cycles while
-another is missing, and at most one window (565 cycles) and one table access
-while all four wait for a start.
+another is missing, and at most one window (565 cycles) and two table
+accesses with the crossing's handshake between them while all four wait for
+a start.
 
 The gap count g (1 to 15) is the number of symbol periods since the last
 start, counting each drop as one. The phase predictor advances every track

@@ -345,11 +345,10 @@ Release 1.5 adds ``eco/host_access_cases.patch`` (the tests
 ``table_order`` and ``host_reset_payload``) and the RTL patch
 ``eco/host_access.patch`` to release 1.4's sources. The two tests build
 only under the define ``HOST_ACCESS_CASES`` and run in the four-state
-simulator: ``make bench-host-access`` on release 1.5's sources, with the
-clock-gate checks, and ``make bench-unmended`` on the sources without the
-RTL patch, which passes only if both tests fail there (they fail with 59
-and 18 errors). Both targets are CI steps and part of ``make signoff``.
-Sign-off's bench runs release 1.4's twelve runs. The changed top's
+simulator, with the clock-gate checks. ``make bench-unmended`` runs them on
+the sources without the RTL patch and passes only if both tests fail there
+(they fail with 59 and 18 errors). Sign-off's bench runs release 1.4's
+twelve runs. Release 1.5's changed top's
 sign-off configuration, ``riverbed_cpc_access``, runs them on release
 1.5's RTL and its gate-level runs on the changed top's netlist, and its
 ``equiv`` and ``rtl`` checks compare that netlist with release 1.5's RTL;
